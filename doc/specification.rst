@@ -220,9 +220,11 @@ busy wait in a five-entry FIFO, which the slice's ready covers. A miss response 
 cycles goes ahead of hits for one cycle, so that other ports' hits at a busy slice cannot hold it back
 for ever.
 
-At its column the response crossbar registers each slice's response, and keeps a response that finds
-no room in a two-entry wait buffer. From the column register a response goes straight to its port. Each
-port lands up to two responses a cycle into an 8-entry queue ahead of its output register. Among the
+At its column the response crossbar registers each slice's response in a two-entry buffer, and offers
+the older entry to its port in the next cycle, so the ranking starts from registers. From the column a
+winning response goes straight to its port. Each port lands up to two responses a cycle into an 8-entry
+queue ahead of its output register. A response that lands at an empty queue goes on to the output
+register in the same cycle, which gives back the cycle spent at the column. Among the
 responses offered to one port in a cycle, hits rank ahead of miss responses, and a rotating priority
 orders each group. A miss response therefore takes the second landing slot without displacing a hit.
 A port opens only the slots that its queue and output register can hold, so ``pipe_rsp_ready`` low

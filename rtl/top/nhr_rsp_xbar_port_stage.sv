@@ -46,6 +46,8 @@ module nhr_rsp_xbar_port_stage
   logic [DEPTH-1:0]        entry_clk;
   logic [ENTRY_BITS-1:0]   entry [DEPTH];
   logic [ENTRY_BITS-1:0]   head_entry;
+  logic                    queue_empty;
+  logic [ENTRY_BITS-1:0]   output_entry;
 
   logic                    pop;
   logic                    output_load;
@@ -137,9 +139,12 @@ module nhr_rsp_xbar_port_stage
   end
 
   // Load the output register
-  // A landed response always spends one cycle in the queue, which keeps the hit path at ten edges.
+  // A first arrival at an empty queue goes straight to the output register, which keeps the hit path at ten
+  // edges. It is still written to the queue, and the read side steps past it in the same cycle.
   assign pop = pipe_rsp_valid & pipe_rsp_ready;
-  assign output_load = (queue_count != '0) & (~pipe_rsp_valid | pop);
+  assign queue_empty = (queue_count == '0);
+  assign output_load = (~queue_empty | land_first) & (~pipe_rsp_valid | pop);
+  assign output_entry = queue_empty ? first_entry : head_entry;
   assign output_valid_next = output_load | (pipe_rsp_valid & ~pop);
 
   nhr_clock_gate u_output_gate (
@@ -150,7 +155,7 @@ module nhr_rsp_xbar_port_stage
   );
 
   always_ff @(posedge output_clk) begin
-    {pipe_rsp_status, pipe_rsp_tag, pipe_rsp_result} <= head_entry;
+    {pipe_rsp_status, pipe_rsp_tag, pipe_rsp_result} <= output_entry;
   end
 
   // Open the slots that fit

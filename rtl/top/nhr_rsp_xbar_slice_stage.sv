@@ -73,12 +73,14 @@ module nhr_rsp_xbar_slice_stage
     return {(ahead == '0), ~several};
   endfunction
 
-  // Offer the oldest response
-  // Each entry keeps its hit flag, so only a fresh response decodes its status on this path.
+  // Offer the oldest held response
+  // Every response is registered at its column before it is ranked, so the ranking starts from flops and
+  // not from the slice's pins at the far end of the spine. The port stage's bypass of its empty queue
+  // gives the cycle back.
   assign transfer = rsp_valid & rsp_ready;
   assign incoming = {rsp_status == STATUS_HIT, rsp_port, rsp_status, rsp_tag, rsp_result};
-  assign offer_entry = wait_valid[0] ? wait_head : incoming;
-  assign offer_valid = wait_valid[0] | transfer;
+  assign offer_entry = wait_head;
+  assign offer_valid = wait_valid[0];
   assign offer_port = offer_entry[PAYLOAD_BITS +: PORT_BITS];
   assign offer_hit = offer_entry[ENTRY_BITS-1];
 
@@ -113,9 +115,9 @@ module nhr_rsp_xbar_slice_stage
   assign miss_wins = (miss_fits_one & open_one_here) | (miss_fits_two & open_two_here);
   assign win = offer_valid & (offer_hit ? hit_wins : miss_wins);
 
-  // Hold losing responses
-  assign wait_pop = win & wait_valid[0];
-  assign wait_push = transfer & ~(win & ~wait_valid[0]);
+  // Hold incoming responses
+  assign wait_pop = win;
+  assign wait_push = transfer;
   assign kept_valid = wait_pop ? {1'b0, wait_valid[1]} : wait_valid;
   assign wait_valid_next = kept_valid | {wait_push & kept_valid[0], wait_push};
   assign head_load = (wait_pop & wait_valid[1]) | (wait_push & ~kept_valid[0]);
