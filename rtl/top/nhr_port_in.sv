@@ -90,8 +90,11 @@ module nhr_port_in
     .gated_clk(second_clk)
   );
 
+  // Load the head from the second entry whenever one is held
+  // A held second entry implies a held head, so this equals the select on kept_valid[0] whenever the head
+  // loads, without waiting for lane_ready from the far columns.
   always_ff @(posedge head_clk) begin
-    buffer_head <= kept_valid[0] ? buffer_second : new_entry;
+    buffer_head <= buffer_valid[1] ? buffer_second : new_entry;
   end
 
   always_ff @(posedge second_clk) begin

@@ -53,9 +53,9 @@ module nhr_rsp_xbar_port_stage
   logic                    output_load;
   logic                    output_clk;
   logic                    output_valid_next;
-  logic [COUNT_BITS-1:0]   held_next;
   logic [COUNT_BITS-1:0]   open_count;
-  logic [COUNT_BITS:0]     room;
+  logic                    open_one_next;
+  logic                    open_two_next;
 
   // Keep the lowest set bit
   function automatic logic [NUM_SLICES-1:0] lowest_one(input logic [NUM_SLICES-1:0] bits);
@@ -161,10 +161,31 @@ module nhr_rsp_xbar_port_stage
   // Open the slots that fit
   // Slots opened now land two edges later, behind at most the slots opened a cycle earlier.
   // The count assumes no drain in between, because pipe_rsp_ready may stay low.
-  assign queue_count_next = queue_count + COUNT_BITS'(land_first) + COUNT_BITS'(land_last) - COUNT_BITS'(output_load);
-  assign held_next = queue_count_next + COUNT_BITS'(output_valid_next);
+  // pipe_rsp_ready comes late from the port pin, so the count is worked out for both of its values and
+  // selected by it last.
   assign open_count = COUNT_BITS'(open_one) + COUNT_BITS'(open_two);
-  assign room = (COUNT_BITS+1)'(CAPACITY) - (COUNT_BITS+1)'(held_next) - (COUNT_BITS+1)'(open_count);
+
+  for (genvar ready = 0; ready < 2; ready++) begin : g_ready
+    logic                  load;
+    logic                  valid_next;
+    logic [COUNT_BITS-1:0] count_next;
+    logic [COUNT_BITS-1:0] held;
+    logic [COUNT_BITS:0]   space;
+    logic                  fits_one;
+    logic                  fits_two;
+
+    assign load = (~queue_empty | land_first) & (~pipe_rsp_valid | (ready == 1));
+    assign valid_next = load | (pipe_rsp_valid & (ready == 0));
+    assign count_next = queue_count + COUNT_BITS'(land_first) + COUNT_BITS'(land_last) - COUNT_BITS'(load);
+    assign held = count_next + COUNT_BITS'(valid_next);
+    assign space = (COUNT_BITS+1)'(CAPACITY) - (COUNT_BITS+1)'(held) - (COUNT_BITS+1)'(open_count);
+    assign fits_one = ~space[COUNT_BITS] & (space != '0);
+    assign fits_two = ~space[COUNT_BITS] & (space > (COUNT_BITS+1)'(1));
+  end
+
+  assign queue_count_next = pipe_rsp_ready ? g_ready[1].count_next : g_ready[0].count_next;
+  assign open_one_next = pipe_rsp_ready ? g_ready[1].fits_one : g_ready[0].fits_one;
+  assign open_two_next = pipe_rsp_ready ? g_ready[1].fits_two : g_ready[0].fits_two;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -187,8 +208,8 @@ module nhr_rsp_xbar_port_stage
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       pipe_rsp_valid <= output_valid_next;
-      open_one <= ~room[COUNT_BITS] & (room != '0);
-      open_two <= ~room[COUNT_BITS] & (room > (COUNT_BITS+1)'(1));
+      open_one <= open_one_next;
+      open_two <= open_two_next;
       miss_landed <= (arrival & ~send_hit) != '0;
       miss_returned <= pop & (pipe_rsp_status == STATUS_MISS);
     end

@@ -137,8 +137,11 @@ module nhr_rsp_xbar_slice_stage
     .gated_clk(second_clk)
   );
 
+  // Load the head from the second entry whenever one is held
+  // A held second entry implies a held head, so this equals the select on kept_valid[0] whenever the head
+  // loads, without waiting for the ranking.
   always_ff @(posedge head_clk) begin
-    wait_head <= kept_valid[0] ? wait_second : incoming;
+    wait_head <= wait_valid[1] ? wait_second : incoming;
   end
 
   always_ff @(posedge second_clk) begin
