@@ -130,11 +130,10 @@ $(SLICE)/final.gds: $(SLICE)/gds.stamp
 	$(call SLICE_TIME,gds) flow/common/stream.sh nhr_slice $(SLICE)/final.def $@ \
 		$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
-# Abstract and timing views for the top
-# They come from the placed slice until a clock tree and routing exist. Set SLICE_VIEW_SOURCE to a later database,
-# and SLICE_VIEW_SPEF to its extracted parasitics, to write them from there.
-SLICE_VIEW_SOURCE ?= $(SLICE)/3_place.odb
-SLICE_VIEW_SPEF ?=
+# Abstract and timing views for the top, from the routed slice and its extracted parasitics
+# Set SLICE_VIEW_SOURCE to an earlier database, and SLICE_VIEW_SPEF empty, to start the top before the slice is routed.
+SLICE_VIEW_SOURCE ?= $(SLICE)/final.odb
+SLICE_VIEW_SPEF ?= $(SLICE)/final.spef
 SLICE_VIEW_ENV = $(SLICE_ENV) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_SPEF=$(SLICE_VIEW_SPEF)
 
 $(SLICE)/views.stamp: FORCE | $(SLICE_VIEW_SOURCE)
@@ -176,7 +175,7 @@ check-chains-cases: $(LAYOUT_CHECK_DB)
 		echo "check-chains-cases: $$(tail -1 $(SLICE)/check_case.log | sed 's/check_chains: //') ($$case)"; \
 	done
 
-$(SLICE)/final.v: $(SLICE)/final.odb
+$(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb
 
 # The simulation's own thread count, so that a change of it leaves the layout stamps alone
 SHIFT_SIM_THREADS ?= 4

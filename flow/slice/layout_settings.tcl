@@ -22,5 +22,7 @@ set hold_margin 10
 set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
 # Routing
-set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2}
+set route_slew_margin 15
+set route_cap_margin 15
+set route_layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.2}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -70,6 +70,7 @@ def main():
     # Place each column from the core's top edge down
     # Macro origins sit on the M4 track pitch, so that the pins on the macro's edge line up with tracks.
     track_pitch = block.getTech().findLayer("M4").getPitch()
+    stack_gap = int(round(settings.number("macro_stack_gap") * dbu))
     x = core.xMin() + (channel if gaps[0] else 0)
     for (column, side), width, gap_after in zip(columns, widths, gaps[1:]):
         top = core.yMax()
@@ -83,7 +84,11 @@ def main():
             box = inst.getBBox()
             print(f"macros: {inst.getName()} {orient} at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f})"
                   f" to ({box.xMax() / dbu:.3f}, {box.yMax() / dbu:.3f})")
-            top = y
+            if y < core.yMin():
+                sys.exit(f"macros: {inst.getName()} falls below the core")
+            # Leave a gap under each memory of a stack
+            # Abutting memories left no room for a wire leaving the upper one's lowest pin on M4.
+            top = y - stack_gap
         x += width + (channel if gap_after else 0)
 
     design.writeDb(target)

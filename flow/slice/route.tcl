@@ -23,6 +23,11 @@ puts "check: global routing ended without overflow"
 # The tree builder's estimate leaves out the detours around the macro band, which the global routes show.
 estimate_parasitics -global_routing
 report_corner_slacks "route, global routes"
+
+# Repair slew and capacitance on the global routes
+# Nets that run around the macro band are longer than placement estimated, and broke the slew limit when
+# only timing was repaired here.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -23,6 +23,7 @@ set macro_columns {
 }
 set min_channel_width 14.0
 set macro_row_halo 2.0
+set macro_stack_gap 0.144
 
 # Rows and taps
 set tap_distance 25

@@ -40,7 +40,8 @@ tee -file $build/place_endpoints.rpt -quiet {
 write_db $build/3_place.odb
 
 # Route globally, with the GUI up so that its congestion heat map takes the result
-# The route only estimates congestion, so it gives critical nets no priority, which took over 20 minutes here.
+# The route only estimates congestion, so it gives critical nets no priority, which took over 20 minutes here,
+# and stops after ten rounds of rip-up, which took 15 minutes more.
 # The GUI runs without a display. The placement picture is 4000 pixels wide, so that the cells show.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -49,7 +50,7 @@ set die [$block getDieArea]
 set spine_view [list [expr {[$die xMin] / double($dbu)}] [expr {$spine_bottom / double($dbu) - 10}] \
     [expr {[$die xMax] / double($dbu)}] [expr {$spine_top / double($dbu) + 10}]]
 set ::env(QT_QPA_PLATFORM) offscreen
-gui::show "global_route -allow_congestion -critical_nets_percentage 0 -verbose -congestion_report_file $build/place_congestion.rpt
+gui::show "global_route -allow_congestion -critical_nets_percentage 0 -congestion_iterations 10 -verbose -congestion_report_file $build/place_congestion.rpt
     gui::dump_heatmap Routing $build/place_congestion.csv
     gui::set_display_controls {Nets/*} visible false
     save_image -width 4000 $build/3_place.png
