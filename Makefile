@@ -9,6 +9,7 @@ OUT := build/signoff
 # Include stage fragments
 include flow/flow.mk
 include flow/top.mk
+include flow/checks.mk
 -include model/model.mk
 
 .PHONY: images help ci ci-model ci-top ci-slice ci-slice-flow ci-top-early test-model bench mutants early check-flow signoff-lock

@@ -160,6 +160,24 @@ detailed routing. Their DRC count is the router's own markers, and their cell ar
      - 3
      - 3,377
      - 23,806
+   * - r2
+     - global routing of the slice, 1 um stack gap (stopped)
+     - -19.3 (tree stage)
+     - not kept
+     - not kept
+     - 103 after 50 rounds
+     - not run
+     - not kept
+     - not kept
+   * - r3
+     - slice routed, filled, extracted and streamed
+     - -52.7
+     - -2,680
+     - -11.0
+     - 0
+     - 0
+     - 3,351
+     - 24,019
    * - top_s1
      - top synthesis
      - not timed
@@ -187,6 +205,15 @@ detailed routing. Their DRC count is the router's own markers, and their cell ar
      - not run
      - not kept
      - not kept
+   * - top_p3
+     - top placement on run r3's views, ranking from the column registers
+     - -46.2
+     - -604
+     - -14.3
+     - 17,989 after 10 rounds
+     - not run
+     - not kept
+     - 85,126
 
 Records
 -------
@@ -207,11 +234,15 @@ Records
 - top_p1: the top's floorplan, power grid and placement on the slice's views.
 - top_p2: slice stages fenced at their slices, rejected.
 - top_bench6: a column register in the response crossbar, rejected.
+- top_bench7: ranking from the column registers with a bypass of the empty port queue, kept.
+- r2: a wider stack gap and smaller clock clusters, whose global routing did not converge.
+- r3: the slice routed without markers, its sign-off run and its views.
+- top_p3: the top placed on the routed slice's views.
 
 Runs p1 to p3 used the RTL of run s1. Runs p4 to p6 each took the RTL as it stood when they started,
 which changed between them, with the flow unchanged but for labels and reports.
 Run p7 took the RTL with ``MISS_QUEUE_DEPTH`` set to 16 in the package, where runs p1 to p6 had 32.
 
 The slice's abstract (``nhr_slice.lef``) and timing views (``nhr_slice_slow.lib`` and ``nhr_slice_fast.lib``)
-in the build folder now come from run r1's routed slice and its extracted parasitics. ``make abstract-slice``
-alone still writes them from the placed slice, as in run p7.
+come from the routed slice and its extracted parasitics, run r3 being the latest. ``make abstract-slice
+SLICE_VIEW_SOURCE=build/nhr_slice/3_place.odb SLICE_VIEW_SPEF=`` writes them from the placed slice, as in run p7.

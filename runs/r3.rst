@@ -65,3 +65,25 @@ afford them. The fix lies in the tree: the gated branches must be balanced with 
 The chain check and the shift simulation passed on ``final.odb`` and ``final.v`` (16 chains of 248 and
 249 flops, every bit of every chain shifted). The views were written from ``final.odb`` and
 ``final.spef``, one corner a session, with 204 setup, 204 hold and 134 clock-to-output arcs.
+
+Sign-off
+--------
+
+``signoff run signoff/nhr_slice.toml`` ran every check on run r3 in about nine minutes, and a second run
+with ``--record`` wrote the slice's row of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN nhr_slice (not signed off): 22 passed; open: ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   fail rule/V1.S.3: 48 of 'Min. corner-to-corner spacing between two V1 instances—both without a 5 nm M2 end-cap : 30nm' ...
+   fail drop/VDD: 1.8619 % (at most 0.6), 13 mV at memory_clock_0_buffer (74.898, 55.89)
+   fail drop/VSS: 1.8257 % (at most 0.6), 12.8 mV at memory_clock_4_buffer (36.018, 73.98)
+   fail setup/func/SS: -0.052729 ns (at least 0), append_pointer[2]$_DFF_P_/QN to u_valid_array.entry_valid[142]$_SDFFE_PP0P_/D; 142 of 8489 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.085649 ns (at most 0.05) ... 4 of 871 port registers over
+   fail slew/func/TT: 122.41 ps (at most 60), u_valid_array.g_bank[1].bucket_valid[142]$_SDFFE_PP0P_/CLK; 77 of 3979 pins over
+   figures: ... power_mw=45.627 period_ns=1 setup_slack_ns=-0.052729 hold_slack_ns=-0.008776 ...
+
+Gate-level simulation, routing, LVS, equivalence, crossings, coverage and mutants passed, so their pending
+rows were removed. The drop check and the V1 spacing check are new misses, each with a pending row. The
+worst drop lies at the memory clock buffers in the channels between the memory columns, and its cause was
+not traced in this run. The V1 markers are not in the router's own check, and were not traced either.
