@@ -70,6 +70,62 @@ $(TOP)/place.stamp: FORCE | $(TOP)/3_global_place.odb
 $(TOP)/3_place.odb: $(TOP)/place.stamp
 	$(TOP_ENV) $(TOP_SLICE_ENV) $(call TOP_TIME,place) $(TOP_OPENROAD) -log $(TOP)/place.log flow/top/place.tcl
 
+# Scan
+# The top's chains take the slice chains at the lengths of the slice's chain map, which must come from the same
+# slice run as the views.
+TOP_SLICE_CHAINS ?= $(SLICE)/scan_chains.txt
+.PHONY: scan-top scan-map-top check-top-chains check-top-chains-cases scan-shift-sim-top scan-shift-sim-top-cases
+
+scan-top: $(TOP)/4_scan.odb
+scan-map-top: doc/scan_map.txt
+
+$(TOP)/scan.stamp: FORCE | $(TOP)/3_place.odb
+	@$(STAMP) $@ $(TOP)/3_place.odb $(TOP_SLICE_LIB) $(TOP_SLICE_CHAINS) flow/top/scan.py flow/top/scan.tcl flow/slice/scan.py \
+		flow/common/flowdb.py $(TOP_SDC) $(TOP_SETTINGS) --value TOP_CORES=$(TOP_CORES)
+
+$(TOP)/4_scan.odb: $(TOP)/scan.stamp
+	$(TOP_ENV) $(call TOP_TIME,scan_stitch) $(TOP_OPENROAD_PYTHON) flow/top/scan.py $(TOP)/3_place.odb $(TOP)/4_1_scan.odb \
+		$(TOP)/scan_chains.txt $(TOP_SLICE_CHAINS)
+	$(TOP_ENV) $(TOP_SLICE_ENV) $(call TOP_TIME,scan_place) $(TOP_OPENROAD) -log $(TOP)/scan.log flow/top/scan.tcl
+
+$(TOP)/scan_chains.txt $(TOP)/4_scan.v: $(TOP)/4_scan.odb
+
+# Chain and phase map, committed
+doc/scan_map.txt: $(TOP)/scan_chains.txt flow/top/scan_map.py
+	$(FLOW_PYTHON) flow/top/scan_map.py $< $@
+
+# Chain checks, on the database named or the scan stage's
+TOP_CHAINS_DB ?= $(TOP)/4_scan.odb
+check-top-chains: $(TOP_CHAINS_DB)
+	$(TOP_OPENROAD_PYTHON) scripts/check_top_chains.py $< $(TOP)/scan_chains.txt $(TOP_SLICE_CHAINS)
+
+check-top-chains-cases: $(TOP_CHAINS_DB)
+	@for case in tests/cases/scan_top_*.py; do \
+		$(TOP_OPENROAD_PYTHON) scripts/check_top_chains.py $< $(TOP)/scan_chains.txt $(TOP_SLICE_CHAINS) --case $$case \
+			> $(TOP)/check_case.log 2>&1 \
+			|| { cat $(TOP)/check_case.log; echo "check-top-chains-cases: $$case was not rejected"; exit 1; }; \
+		echo "check-top-chains-cases: $$(tail -1 $(TOP)/check_case.log | sed 's/check_top_chains: //') ($$case)"; \
+	done
+
+# Shift simulation of the top netlist with the slice's
+TOP_SHIFT_NETLIST ?= $(TOP)/4_scan.v
+TOP_SHIFT_SLICE_NETLIST ?= $(SLICE)/final.v
+scan-shift-sim-top: $(TOP_SHIFT_NETLIST) $(TOP_SHIFT_SLICE_NETLIST)
+	$(FLOW_PYTHON) scripts/scan_shift_sim.py $< $(TOP)/scan_chains.txt --slice-netlist $(TOP_SHIFT_SLICE_NETLIST) \
+		--work $(TOP)/scan_shift_sim --threads $(SHIFT_SIM_THREADS)
+
+scan-shift-sim-top-cases: $(TOP_SHIFT_NETLIST) $(TOP_SHIFT_SLICE_NETLIST)
+	@for case in tests/cases/flush_top_*.py; do \
+		if $(FLOW_PYTHON) scripts/scan_shift_sim.py $< $(TOP)/scan_chains.txt --slice-netlist $(TOP_SHIFT_SLICE_NETLIST) \
+			--work $(TOP)/scan_shift_case --threads $(SHIFT_SIM_THREADS) --case $$case > $(TOP)/check_case.log 2>&1; then \
+			cat $(TOP)/check_case.log; echo "scan-shift-sim-top-cases: $$case was not rejected"; exit 1; \
+		fi; \
+		grep -q 'chain flushes do not shift' $(TOP)/check_case.log \
+			|| { cat $(TOP)/check_case.log; echo "scan-shift-sim-top-cases: $$case stopped before the flushes"; exit 1; }; \
+		echo "scan-shift-sim-top-cases: $$(grep -c 'wrong$$' $(TOP)/check_case.log) flushes compared," \
+			"$$(grep -o '[0-9]* chain flushes do not shift' $(TOP)/check_case.log) ($$case)"; \
+	done
+
 # Floorplan checks on the placed top, and on bad inputs
 check-top-floorplan: $(TOP)/3_place.odb
 	$(TOP_OPENROAD_PYTHON) scripts/check_top_floorplan.py $<
@@ -79,4 +135,59 @@ check-top-floorplan-cases: $(TOP)/2_pdn.odb
 		$(TOP_OPENROAD_PYTHON) scripts/check_top_floorplan.py $< --case $$case > $(TOP)/check_case.log 2>&1 \
 			|| { cat $(TOP)/check_case.log; echo "check-top-floorplan-cases: $$case was not rejected"; exit 1; }; \
 		echo "check-top-floorplan-cases: $$(tail -1 $(TOP)/check_case.log | sed 's/check_top_floorplan: //') ($$case)"; \
+	done
+
+# Stages after placement read both corners of the slice's views and the layout settings
+# The views must be written from a slice with its clock tree, whose latency the top's tree balances.
+TOP_SLICE_FAST_LIB ?= $(SLICE)/nhr_slice_fast.lib
+TOP_SLICE_GDS ?= $(SLICE)/final.gds
+TOP_SLICE_VIEWS = $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB)
+TOP_LAYOUT_SETTINGS := flow/top/layout_settings.tcl constraints/nhr_top/layout.sdc flow/top/clock_lines.tcl flow/common/corners.tcl $(TOP_SETTINGS)
+TOP_LAYOUT_ENV = $(TOP_ENV) $(TOP_SLICE_ENV) SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB)
+
+.PHONY: cts-top route-top final-top gds-top check-top-stream-cases
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+final-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
+
+# Clock tree and timing repair
+$(TOP)/cts.stamp: FORCE | $(TOP)/4_scan.odb
+	@$(STAMP) $@ $(TOP)/4_scan.odb $(TOP_SLICE_VIEWS) flow/top/cts.tcl flow/top/repair.tcl $(TOP_SDC) \
+		$(TOP_LAYOUT_SETTINGS) --value TOP_CORES=$(TOP_CORES)
+
+$(TOP)/4_cts.odb: $(TOP)/cts.stamp
+	$(TOP_LAYOUT_ENV) $(call TOP_TIME,cts) $(TOP_OPENROAD) -log $(TOP)/cts.log flow/top/cts.tcl
+	$(TOP_LAYOUT_ENV) $(call TOP_TIME,repair) $(TOP_OPENROAD) -log $(TOP)/repair.log flow/top/repair.tcl
+
+# Routing
+$(TOP)/route.stamp: FORCE | $(TOP)/4_cts.odb
+	@$(STAMP) $@ $(TOP)/4_cts.odb $(TOP_SLICE_VIEWS) flow/top/route.tcl $(TOP_SDC) $(TOP_LAYOUT_SETTINGS) \
+		--value TOP_CORES=$(TOP_CORES)
+
+$(TOP)/5_route.odb: $(TOP)/route.stamp
+	$(TOP_LAYOUT_ENV) $(call TOP_TIME,route) $(TOP_OPENROAD) -log $(TOP)/route.log flow/top/route.tcl
+
+# Fill, parasitics and final reports
+$(TOP)/final.stamp: FORCE | $(TOP)/5_route.odb
+	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_SLICE_VIEWS) flow/top/final.tcl $(TOP_SDC) $(TOP_LAYOUT_SETTINGS)
+
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(TOP_LAYOUT_ENV) $(call TOP_TIME,final) $(TOP_OPENROAD) -log $(TOP)/final.log flow/top/final.tcl
+
+# Layout stream with the slice's own layout, checked against it
+$(TOP)/gds.stamp: FORCE | $(TOP)/final.odb
+	@$(STAMP) $@ $(TOP)/final.odb $(TOP_SLICE_LEF) $(TOP_SLICE_GDS) flow/top/stream.sh flow/top/check_stream.py
+
+$(TOP)/final.gds: $(TOP)/gds.stamp
+	$(call TOP_TIME,gds) flow/top/stream.sh nhr_top $(TOP)/final.def $(TOP_SLICE_LEF) $(TOP_SLICE_GDS) $@
+	$(FLOW_PYTHON) flow/top/check_stream.py $@ $(TOP_SLICE_GDS) || { rm -f $@; exit 1; }
+
+# Stream check on a bad input
+check-top-stream-cases: $(TOP)/final.gds
+	@for case in tests/cases/top_stream_*.py; do \
+		if $(FLOW_PYTHON) flow/top/check_stream.py $< $(TOP_SLICE_GDS) --case $$case > $(TOP)/check_case.log 2>&1; then \
+			cat $(TOP)/check_case.log; echo "check-top-stream-cases: $$case was not rejected"; exit 1; \
+		fi; \
+		echo "check-top-stream-cases: $$(tail -1 $(TOP)/check_case.log | sed 's/check_stream: //') ($$case)"; \
 	done
