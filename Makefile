@@ -92,3 +92,46 @@ images: build/nhr_slice/3_place.png
 	convert build/nhr_slice/3_place.png -resize 640x doc/images/nhr_slice_place.png
 	if [ -f build/nhr_top/3_place.png ]; then convert build/nhr_top/3_place.png -resize 900x doc/images/nhr_top_place.png; fi
 	if [ -f build/nhr_top/3_spine_congestion.png ]; then convert build/nhr_top/3_spine_congestion.png -resize 900x doc/images/nhr_top_spine_congestion.png; fi
+
+# Sign off from a clean checkout, outside CI
+# Both levels are built to GDS first, the slice's views from its routed database. After that every check runs even
+# when another has failed, so that one run of several hours shows every failure, and the target fails at the end if
+# any did. The main runs must end in SIGNOFF PASS. The shift runs judge power and IR drop alone, and end in
+# SIGNOFF PARTIAL with nothing open or failed.
+SIGNOFF_LOG := $(BUILD)/signoff_checks
+signoff_verdict = signoff run $(1) -j $(JOBS) 2>&1 \
+	| awk '{print; last = $$0} END {exit !(last ~ /^SIGNOFF (PASS|PARTIAL)/ && last !~ /(open|failed):/)}'
+
+.PHONY: signoff
+signoff: CI_LOG = $(SIGNOFF_LOG)
+signoff:
+	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
+	signoff lock
+	$(MAKE) --no-print-directory gds-slice abstract-slice
+	$(MAKE) --no-print-directory gds-top
+	$(call ci_step,slice,$(call signoff_verdict,signoff/nhr_slice.toml --out $(OUT)/nhr_slice))
+	$(call ci_step,slice-shift,$(call signoff_verdict,signoff/nhr_slice_shift.toml --only power$(comma)ir --out $(OUT)/nhr_slice_shift))
+	$(call ci_step,top,$(call signoff_verdict,signoff/nhr_top.toml --out $(OUT)/nhr_top))
+	$(call ci_step,top-shift,$(call signoff_verdict,signoff/nhr_top_shift.toml --only power$(comma)ir --out $(OUT)/nhr_top_shift))
+	$(call ci_step,flat-timing,$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(SIGNOFF_LOG)/flat_timing)
+	$(call ci_step,flat-timing-cases,$(MAKE) --no-print-directory flat-timing-cases FLAT_OUT=$(SIGNOFF_LOG)/flat_timing)
+	$(call ci_step,check-targets,$(MAKE) --no-print-directory check-targets)
+	$(call ci_step,check-targets-cases,$(MAKE) --no-print-directory check-targets-cases)
+	$(call ci_step,check-ir,$(MAKE) --no-print-directory check-ir)
+	$(call ci_step,check-ir-cases,$(MAKE) --no-print-directory check-ir-cases)
+	$(call ci_step,scan-shift-sim,$(MAKE) --no-print-directory scan-shift-sim)
+	$(call ci_step,scan-shift-sim-cases,$(MAKE) --no-print-directory scan-shift-sim-cases)
+	$(call ci_step,check-chains,$(MAKE) --no-print-directory check-chains)
+	$(call ci_step,check-chains-cases,$(MAKE) --no-print-directory check-chains-cases)
+	$(call ci_step,check-hold-buffers,$(MAKE) --no-print-directory check-hold-buffers)
+	$(call ci_step,check-hold-buffers-cases,$(MAKE) --no-print-directory check-hold-buffers-cases)
+	$(call ci_step,check-top-chains,$(MAKE) --no-print-directory check-top-chains TOP_CHAINS_DB=$(TOP)/final.odb)
+	$(call ci_step,check-top-chains-cases,$(MAKE) --no-print-directory check-top-chains-cases TOP_CHAINS_DB=$(TOP)/final.odb)
+	$(call ci_step,scan-shift-sim-top,$(MAKE) --no-print-directory scan-shift-sim-top TOP_SHIFT_NETLIST=$(TOP)/final.v)
+	$(call ci_step,scan-shift-sim-top-cases,$(MAKE) --no-print-directory scan-shift-sim-top-cases TOP_SHIFT_NETLIST=$(TOP)/final.v)
+	$(call ci_step,check-reset-values,$(MAKE) --no-print-directory check-reset-values RESET_TOP_NETLIST=$(TOP)/final.v)
+	$(call ci_step,check-reset-values-cases,$(MAKE) --no-print-directory check-reset-values-cases)
+	$(call ci_step,reset-xsim,$(MAKE) --no-print-directory reset-xsim)
+	$(call ci_step,reset-xsim-cases,$(MAKE) --no-print-directory reset-xsim-cases)
+	@echo "signoff: $$(grep -c '^pass' $(SIGNOFF_LOG)/results) passed, $$(grep -c '^fail' $(SIGNOFF_LOG)/results) failed"
+	@! grep '^fail' $(SIGNOFF_LOG)/results

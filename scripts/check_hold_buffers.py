@@ -18,6 +18,24 @@ HOLD_BUFFER = re.compile(r"hold\d+$")
 NOT_LOGIC = re.compile(r"(FILLER|DECAP|TAPCELL)")
 
 
+def measure(block):
+    """Cell area and hold buffer area in um2, leaving out macros, taps and fill, and the hold buffers of each master."""
+    dbu = block.getDbUnitsPerMicron()
+    cell_area = 0.0
+    hold_area = 0.0
+    by_master = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or NOT_LOGIC.match(master.getName()):
+            continue
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        cell_area += area
+        if HOLD_BUFFER.match(inst.getName()):
+            hold_area += area
+            by_master[master.getName()] = by_master.get(master.getName(), 0) + 1
+    return cell_area, hold_area, by_master
+
+
 def main():
     parser = argparse.ArgumentParser(description="Measure the area of hold buffers against the area of standard cells.")
     parser.add_argument("database")
@@ -33,22 +51,8 @@ def main():
         case.apply(block)
         print(f"check_hold_buffers: case {args.case} applied")
 
-    # Sum cell and hold buffer area, leaving out macros, taps and fill
-    dbu = block.getDbUnitsPerMicron()
-    cell_area = 0.0
-    hold_area = 0.0
-    hold_count = 0
-    by_master = {}
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock() or NOT_LOGIC.match(master.getName()):
-            continue
-        area = master.getWidth() * master.getHeight() / dbu / dbu
-        cell_area += area
-        if HOLD_BUFFER.match(inst.getName()):
-            hold_area += area
-            hold_count += 1
-            by_master[master.getName()] = by_master.get(master.getName(), 0) + 1
+    cell_area, hold_area, by_master = measure(block)
+    hold_count = sum(by_master.values())
     if cell_area == 0.0:
         sys.exit("check_hold_buffers: FAIL the database holds no standard cells")
 

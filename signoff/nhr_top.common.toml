@@ -1,0 +1,70 @@
+# nhr_top: what the configurations of both workloads share
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/nhr_top/synth.v"
+odb = "build/nhr_top/final.odb"
+gds = "build/nhr_top/final.gds"
+
+# The hardened slice, by the views that make abstract-slice writes
+# Each copy counts with the power of the slice's own run of the same workload.
+[[macro]]
+name = "nhr_slice"
+report = "$slice_report"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nhr_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nhr_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/nhr_top/capture.sdc"]
+
+# Scan pins in the test modes, 40% of the 5 ns test clock period
+[[timing.port]]
+name = "scan_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Every other port in the test modes, half the 5 ns test clock period
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+
+# Lockup latches of the top's scan chains, one at each crossing into a later phase
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each top chain crosses into the next later phase through a high-transparent lockup latch on the receiving line"
+
+# Functional peak at 3% misses, from the workload run
+[[goal]]
+figure = "bench_lookup_gps"
+min = 7.2
+
+# Hashed random traffic, from the random run
+[[goal]]
+figure = "bench_random_gps"
+min = 6.5

@@ -1,0 +1,7 @@
+# nhr_top_shift: the top's power and IR drop in shift, run with --only power,ir after nhr_slice_shift
+include = ["signoff/nhr_top.limits.toml", "signoff/nhr_top.common.toml", "signoff/power_shift.toml"]
+
+# The slice's run of the same workload, and the shift clock period at the top's clock pin, the tester's own
+[vars]
+slice_report = "build/signoff/nhr_slice_shift/report.json"
+shift_period_ns = "1.25"
