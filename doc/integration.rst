@@ -176,6 +176,118 @@ Within a pipeline port the pins run ``pipe_req_valid``, ``pipe_req_ready``, ``pi
 ``pipe_req_tag``, ``pipe_rsp_valid``, ``pipe_rsp_ready``, ``pipe_rsp_tag``, ``pipe_rsp_status`` and
 ``pipe_rsp_result``. The pin order view gives the exact position and layer of every pin, as placed.
 
+Reset checks
+------------
+
+Every flop of the block resets synchronously, because the kit's scan flops have no asynchronous reset.
+``make check-reset-values-slice`` and ``make check-reset-values-top`` compare the reset value of every
+flop of a scan-inserted netlist with its RTL register. ``make reset-xsim`` shows in four-state
+simulation that no control signal is unknown after a reset. The ``-cases`` targets run each check on the
+bad inputs in ``tests/cases`` and pass only when every one is rejected.
+
+Reset values of the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check follows the reset checker of "Low-Power Verification at Gate Level for Zen Microprocessor
+Core" (section "Reset checker methodology"). The RTL and the netlist go through the same sequence:
+``rst_n`` and ``presetn`` low for 24 cycles, ``scan_en`` and ``test_mode`` low, and the clocks running.
+The flops are compared at its end, while the resets are still low.
+
+Yosys simulates the elaborated RTL in three-valued logic, with every flop and every data input unknown.
+A register bit that ends at 0 or 1 has a reset value. Verilator runs the netlist three times, with the
+flop models starting all 0, all 1 and random, and random data on the other inputs. The stored bit of an
+SDFH flop is the inverse of QN, and it must equal its RTL bit in all three runs.
+
+Each flop is matched to the RTL signal that it is named after. Synthesis recodes state registers to
+one-hot and widens some register arrays before it maps them to flops, and the check reads both from the
+synthesis log. Every mapping is direct, because synthesis maps each register bit to a DFFHQN flop with
+the inverter after QN. An inverter that later work puts before D or after QN therefore shows as a
+mismatch, even where the function at the ports is unchanged. The check fails on a mismatch and on a
+flop that matches no RTL signal. A flop whose RTL register has no reset value is counted but never
+compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Flops
+     - Compared
+     - No reset
+     - Not mapped
+     - Mismatches
+   * - ``nhr_slice``, routed (run r3)
+     - 3,979
+     - 1,849
+     - 2,130
+     - 0
+     - 0
+   * - ``nhr_top``, scan-inserted (run top_c1)
+     - 22,603
+     - 1,461
+     - 21,142
+     - 0
+     - 0
+
+The slice netlist lacks two RTL reset bits, bit 0 of each back-pointer bank's pending mask, which is
+always 0. The top's netlist lacks 18, 13 of them in the core reset tree, whose registers synthesis
+merges into one flop. The top's run checks its ``4_scan.v`` with the routed slice's netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad case
+     - Edit of the slice netlist
+     - Result
+   * - ``reset_inverter_before_d``
+     - An inverter before D of the ``lkp_ready`` flop
+     - 1 mismatch
+   * - ``reset_inverted_flop``
+     - Inverters before D and after QN of that flop
+     - 1 mismatch
+   * - ``reset_value_held``
+     - That flop loads its own stored bit
+     - 1 mismatch
+   * - ``reset_flop_renamed``
+     - That flop renamed
+     - 1 flop not mapped
+
+Control outputs after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Icarus Verilog simulates the RTL of ``nhr_top`` with the SRAM models. Every flop starts unknown and
+every data input stays unknown. Both resets are held low for 64 cycles and released, the table memory
+grants its 32 credits, and ``STATUS`` is read until bit 0 falls. A core reset alone and an APB reset
+alone follow, each with 200 idle cycles after it. From the end of the power-up reset, at every cycle of
+``clk``, ``pipe_req_ready``, ``pipe_rsp_valid``, ``tbl_req_valid``, ``upd_ready``, ``apb_pready`` and
+``apb_pslverr`` must be 0 or 1. So must ``lkp_valid``, ``lkp_ready``, ``rsp_valid``, ``rsp_ready``,
+``walk_valid``, ``walk_ready``, ``cmd_valid``, ``cmd_credit``, ``cmd_done`` and ``cmd_flushed`` of
+every slice. The routed slice netlist runs the same way with the kit's cell models, through a reset, 200
+idle cycles and a second reset.
+
+Note that Icarus takes the else branch of an ``if`` whose condition is unknown, so an unknown that
+reaches an output only through such a branch can be missed. The reset-value check covers those flops in
+the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulation
+     - Checks
+     - Cycles
+     - Unknown
+   * - ``nhr_top`` RTL
+     - 76,196
+     - 887
+     - 0
+   * - ``nhr_slice`` routed netlist (run r3)
+     - 4,310
+     - 432
+     - 0
+
+Two bad cases are rejected. With the reset of the miss queue's used count removed
+(``xsim_miss_count_unreset``), ``lkp_ready`` of every slice is unknown from cycle 21. With
+``reset_value_held`` on the slice netlist, ``lkp_ready`` is unknown from cycle 1.
+
 Hand-off views
 --------------
 

@@ -1,7 +1,7 @@
 # Top stages
 
 TOP ?= $(BUILD)/nhr_top
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 TOP_ENV = DESIGN_DIR=flow/top BUILD_DIR=$(TOP) NUM_CORES=$(TOP_CORES)
 TOP_OPENROAD := openroad -no_splash -threads $(TOP_CORES) -exit
 TOP_OPENROAD_PYTHON := openroad -no_splash -threads $(TOP_CORES) -exit -no_init -python

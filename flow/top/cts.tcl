@@ -1,0 +1,109 @@
+# Top clock tree
+
+source [file dirname [info script]]/../common/load.tcl
+source [file dirname [info script]]/../common/checks.tcl
+source $::env(DESIGN_DIR)/layout_settings.tcl
+source $::env(DESIGN_DIR)/clock_lines.tcl
+
+read_db $build/4_scan.odb
+read_kit_timing
+read_liberty $::env(SLICE_LIB)
+read_sdc_checked $flow_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Check the placement
+check_placement -verbose
+puts "check: every instance is placed legally"
+
+# Read how far behind its clock pin the slice clocks its registers
+set insertion [slice_insertion $::env(SLICE_LIB)]
+
+# Estimate clock wires on the trunk layer
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the phase ring off the clock net until the tree is built
+# The ring drives the gates' enables, so it is clocked with the gates. The tree builder would give it a register
+# tree of its own and delay that to the end of the gated lines, a cycle after the gates.
+set clock_net [[$block findBTerm clk] getNet]
+set ring_clocks {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ring_clocks $iterm
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $ring_clocks] phase ring clock pins taken off the clock net"
+
+# Build the tree at the slow corner alone
+# The tree builder balances the nine gated lines below clk, and counts each slice from its clock pin by the
+# view's max_clock_tree_path.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -dont_use_dummy_load \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+set_propagated_clock [all_clocks]
+
+# Clock the phase ring from the top gate's own clock net
+set gate_clock_net [[[$block findInst $top_clock_gate] findITerm CLK] getNet]
+foreach iterm $ring_clocks {
+    $iterm connect $gate_clock_net
+}
+estimate_parasitics -placement
+repair_clock_nets
+
+# Legalize the tree before measuring it
+detailed_placement
+estimate_parasitics -placement
+set lines [report_clock_lines "cts, tree builder" "" $insertion]
+
+# Delay the lines that end early
+# A slice's line takes its buffers at its clock pin, and the top's line at its gate's output, so that the gates'
+# enables keep their timing. Each round adds as many buffers as the lag holds at the expected delay of one.
+set dbu [$block getDbUnitsPerMicron]
+set added {}
+for {set round 0} {$round < $clock_delay_rounds} {incr round} {
+    set ends [dict map {name line} $lines {dict get $line registers}]
+    set latest [tcl::mathfunc::max {*}[dict values $ends]]
+    set early [dict filter $ends script {name end} {expr {$end < $latest - $clock_balance_tolerance}}]
+    if {![dict size $early]} break
+    dict for {name end} $early {
+        set count [expr {max(1, int(($latest - $end) / $clock_delay_step))}]
+        for {set i 0} {$i < $count} {incr i} {
+            if {$name eq "top"} {
+                set net [[[$block findInst $top_clock_gate] findITerm GCLK] getNet]
+                set loads [list -net [$net getName]]
+            } else {
+                set net [[[$block findInst $name] findITerm clk] getNet]
+                set loads [list -load_pins [get_pins $name/clk]]
+            }
+            lassign [[[$net getFirstOutput] getInst] getLocation] x y
+            set label clock_delay_${name}_[expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
+            insert_buffer {*}$loads -buffer_cell $clock_delay_buffer -buffer_name $label -net_name $label \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            dict incr added $name
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set lines [clock_lines "" $insertion]
+}
+dict for {name count} $added {
+    puts "cts: $count $clock_delay_buffer added to the line of $name"
+}
+if {![dict size $added]} {
+    puts "cts: no line needed a delay buffer"
+}
+
+# Report the tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc_checked $flow_sdc
+report_clock_lines "cts" "" $insertion
+set ring [lmap iterm $ring_clocks {pin_arrival [get_pins [[$iterm getInst] getName]/CLK] ""}]
+puts [format "cts: phase ring reached at %.1f to %.1f ps, the gates at %.1f ps" [tcl::mathfunc::min {*}$ring] \
+    [tcl::mathfunc::max {*}$ring] [pin_arrival [get_pins $top_clock_gate/CLK] ""]]
+report_clock_skew
+report_clock_skew -include_internal_latency
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $build/4_1_cts.odb

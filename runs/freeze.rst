@@ -1,0 +1,44 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit ``c8abc024a50846dbd8b232b80d284fdb3c287d0f`` ("Take late handshakes off the
+top's buffer and count paths"). Every file under ``rtl/`` stands as that commit left it, and runs r3,
+top_p3 and every later run use it. From here on an RTL change needs a reason from a report, a review or a
+failing test, and its commit message names that reason.
+
+At the freeze the bench and the mutant checks gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``nhr_top``
+     - ``nhr_slice``
+   * - Lines covered
+     - 98.0%
+     - 99.7%
+   * - Branches covered
+     - 97.0%
+     - 99.3%
+   * - Mutants caught, all
+     - 28 of 30
+     - 28 of 30
+   * - Mutants caught, control
+     - 19 of 20
+     - 19 of 20
+
+The top's figures come from ``signoff run signoff/nhr_top.toml --only coverage,mutants`` on the frozen
+commit, and the slice's from the full sign-off run of run r3. CI runs coverage and mutants at both levels
+on every landing.
+
+Known reasons for a change after the freeze
+-------------------------------------------
+
+These were found after the freeze, each by a report, and none has been made yet:
+
+- The reset-value check showed that synthesis merges the core reset tree's registers, so all eight
+  slices' ``rst_n`` come from one flop (``Removed top 7 bits (of 8) from FF cell ... slice_rst_n`` in the
+  top's synthesis log). The whole core still leaves reset in one cycle, but the tree no longer spreads
+  the load across the die. The registers need a keep attribute.
+- Run top_p3 left 24 endpoints failing placement, in the port input buffers, whose ready depends on
+  the request crossbar's lane ready at the far columns, about 600 um of wire out and back in one cycle.
