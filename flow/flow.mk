@@ -32,7 +32,7 @@ cts-slice: $(SLICE)/4_cts.odb
 route-slice: $(SLICE)/5_route.odb
 final-slice: $(SLICE)/final.odb
 gds-slice: $(SLICE)/final.gds
-abstract-slice: $(SLICE)/nhr_slice.lef $(SLICE)/nhr_slice_slow.lib $(SLICE)/nhr_slice_fast.lib
+abstract-slice: $(SLICE)/nhr_slice.lef $(SLICE)/nhr_slice_slow.lib $(SLICE)/nhr_slice_typical.lib $(SLICE)/nhr_slice_fast.lib
 
 # Synthesis
 $(SLICE)/synth.stamp: FORCE
@@ -148,6 +148,10 @@ $(SLICE)/nhr_slice.lef: $(SLICE)/views.stamp
 $(SLICE)/nhr_slice_slow.lib: $(SLICE)/views.stamp
 	$(SLICE_VIEW_ENV) VIEW_CORNER=SS VIEW_LIB=$@ $(call SLICE_TIME,timing_model_slow) $(OPENROAD) \
 		-log $(SLICE)/timing_model_slow.log flow/slice/timing_model.tcl
+
+$(SLICE)/nhr_slice_typical.lib: $(SLICE)/views.stamp
+	$(SLICE_VIEW_ENV) VIEW_CORNER=TT VIEW_LIB=$@ $(call SLICE_TIME,timing_model_typical) $(OPENROAD) \
+		-log $(SLICE)/timing_model_typical.log flow/slice/timing_model.tcl
 
 $(SLICE)/nhr_slice_fast.lib: $(SLICE)/views.stamp
 	$(SLICE_VIEW_ENV) VIEW_CORNER=FF VIEW_LIB=$@ $(call SLICE_TIME,timing_model_fast) $(OPENROAD) \

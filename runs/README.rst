@@ -214,6 +214,24 @@ detailed routing. Their DRC count is the router's own markers, and their cell ar
      - not run
      - not kept
      - 85,126
+   * - top_c1
+     - top scan, clock tree and repair at both corners
+     - -748.1
+     - -15,073
+     - -81.7
+     - not run
+     - not run
+     - 17,904
+     - 113,281
+   * - top_r1
+     - top global routing through congestion (stopped)
+     - -894.9 (global routes)
+     - -211,325
+     - -203.5
+     - 121,686
+     - not run
+     - not kept
+     - not kept
 
 Records
 -------
@@ -238,6 +256,9 @@ Records
 - r2: a wider stack gap and smaller clock clusters, whose global routing did not converge.
 - r3: the slice routed without markers, its sign-off run and its views.
 - top_p3: the top placed on the routed slice's views.
+- top_c1: the top's scan chains, clock tree and repair.
+- top_r1: the top's global routing, stopped with overflow.
+- freeze: the RTL freeze, with coverage and mutants at the frozen commit.
 
 Runs p1 to p3 used the RTL of run s1. Runs p4 to p6 each took the RTL as it stood when they started,
 which changed between them, with the flow unchanged but for labels and reports.

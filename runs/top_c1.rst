@@ -61,13 +61,18 @@ Repair
    repair, after: SS setup WNS -748.1 ps, TNS -15073.2 ps, hold WNS -103.6 ps
    repair, after: FF setup WNS -247.0 ps, TNS -247.0 ps, hold WNS -81.7 ps
 
-The tree is not usable for timing. The top's own registers sit behind 536 functional clock gates below
-the top line, and the tree builder balances those gated branches coarsely, so their arrivals spread over
-900 ps at SS. At FF the slices' registers are clocked about 50 ps after the top's on average, while at SS
-they are balanced, so hold from the top into the slices fails at FF and repair put in 17,577 hold buffers.
-The worst setup paths end at registers whose branch is short and start at registers whose branch is
-long. The insertion delay of more than a period also costs the derate on each uncommon branch.
+The tree is not usable for timing. The lowest arrival in the listing above, 310.6 ps, is the phase ring,
+which the stage clocks with the gates on purpose. The other top registers span 1,023 to 1,204 ps at SS
+(1,068 to 1,180 ps from the 5th to the 95th percentile) and 610 to 742 ps at FF, because the tree builder
+balances the 536 functional clock gates' branches coarsely. The lines are balanced at SS alone. The
+slices' insertion shrinks less from SS to FF than the top's tree does, so at FF the slices' registers are
+clocked 50 to 60 ps after the top's, hold from the top into the slices fails there, and repair put in
+17,577 hold buffers. The insertion delay of more than a period also costs the derate on each uncommon
+branch. The reset inputs' budgets count from the mean-arrival register at about 1.1 ns, and their
+synchronizers' first stages are clocked far earlier, so those paths fail by about 540 ps. The
+functional SDC's reset budget needs the same fix for sign-off.
 
-The tree needs building again: a trunk to the nine lines with the slices' insertion taken from their
-views at both corners, and the top's gated branches balanced against each other, for example by building
-each gate's subtree first and then balancing the gates as sinks. This was not done in this session.
+The tree needs building again: the nine lines balanced at both corners with the slices' insertion from
+their views, the line measurement leaving out the phase ring, and the top's gated branches balanced against
+each other, for example by building each gate's subtree first and then balancing the gates as sinks. This
+was not done in this session.

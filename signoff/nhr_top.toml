@@ -3,4 +3,6 @@ include = ["signoff/nhr_top.limits.toml", "signoff/nhr_top.common.toml", "signof
 
 # The slice's run of the same workload
 [vars]
+# The layout that sign-off judges; an earlier stage's database may stand in while the top is not routed
+top_database = "build/nhr_top/final.odb"
 slice_report = "build/signoff/nhr_slice/report.json"

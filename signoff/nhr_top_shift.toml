@@ -3,5 +3,7 @@ include = ["signoff/nhr_top.limits.toml", "signoff/nhr_top.common.toml", "signof
 
 # The slice's run of the same workload, and the shift clock period at the top's clock pin, the tester's own
 [vars]
+# The layout that sign-off judges; an earlier stage's database may stand in while the top is not routed
+top_database = "build/nhr_top/final.odb"
 slice_report = "build/signoff/nhr_slice_shift/report.json"
 shift_period_ns = "1.25"

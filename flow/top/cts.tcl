@@ -76,8 +76,9 @@ for {set round 0} {$round < $clock_delay_rounds} {incr round} {
                 set loads [list -load_pins [get_pins $name/clk]]
             }
             lassign [[[$net getFirstOutput] getInst] getLocation] x y
+            # Name the buffer and its net apart, because a Verilog netlist can't hold a cell and a net of one name
             set label clock_delay_${name}_[expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
-            insert_buffer {*}$loads -buffer_cell $clock_delay_buffer -buffer_name $label -net_name $label \
+            insert_buffer {*}$loads -buffer_cell $clock_delay_buffer -buffer_name $label -net_name ${label}_net \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
             dict incr added $name
         }

@@ -13,43 +13,50 @@ distributor, command bus, APB registers, clock and reset control). The specifica
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Placed top, run top_p1](doc/images/nhr_top_place.png)
+![Placed top, run top_p3](doc/images/nhr_top_place.png)
 
-The picture shows the placed top of run top_p1: eight slices in two rows of four, the lower row
+The picture shows the placed top of run top_p3: eight slices in two rows of four, the lower row
 mirrored so that every slice's south edge and pins face the spine, and the top's own logic in the
-spine. The placed slice of run p7 is in [doc/images/nhr_slice_place.png](doc/images/nhr_slice_place.png)
+spine. The routed slice of run r3 is in [doc/images/nhr_slice_route.png](doc/images/nhr_slice_route.png),
 and the spine's routing use at placement in
 [doc/images/nhr_top_spine_congestion.png](doc/images/nhr_top_spine_congestion.png).
 
 ## Status
 
-The top has reached placement, and the slice has been through scan, clock tree, routing and GDS (run
-r1). Neither level is signed off. The top's clock tree, routing and GDS, the full sign-off runs and the
-power and IR checks come next, and every known miss stands in `signoff/pending`.
+Neither level is signed off. The RTL is frozen at commit c8abc02 ([runs/freeze.rst](runs/freeze.rst)).
+The slice has been through scan, clock tree, routing, GDS and a full sign-off run (run r3), which ends
+SIGNOFF OPEN with every miss in `signoff/pending`. The top has been through scan with lockup latches and a
+clock tree (run top_c1), whose skew and hold repair leave its timing far from closed.
+Its global route ended with 121,686 overflows in the spine (run top_r1) and was stopped, so the top has
+no routed database, GDS, flat timing or full sign-off run yet. The spine holds 85,126 cells against
+18,000 planned, and the tree added 17,577 hold buffers, so the top needs fewer cells and a tree balanced at
+both corners before it can route.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Peak throughput | 8 G/s (7.99 locked) | 8.00 G/s | bench2_top_bench |
-| Hit latency | 12 cycles at most | 10 cycles | bench2_top_bench |
-| Functional peak (3% misses) | 7.2 G/s (project goal) | 5.22 G/s at 4.95% misses, open | bench2_top_bench |
-| Hashed random traffic | 6.5 G/s (project goal) | 6.75 G/s | bench2_top_bench |
-| Slice cells | about 24,000 | 23,058 after synthesis | p7 |
-| Top cells | about 18,000 (36,000 ceiling) | 85,339 after synthesis, open | top_s1 |
-| Slice utilization over the L | 53% | 52.9% | p7 |
-| Slice setup at placement, SS | WNS no worse than -50 ps | +131.5 ps | p7 |
-| Top setup at placement, SS | WNS no worse than -50 ps | -174.3 ps, open | top_p1 |
-| Top channels | at most 12 um | 11.3 to 11.7 um | top_p1 |
-| Global-route overflow at placement | none | 0 at both levels | p7, top_p1 |
-| SLVT share | at most 35% of cells | 11.4% (slice, placed) | p7 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 and 19 | bench2_top_mutants |
-| Mutants caught, slice | 26 of 30, 14 of 20 in control | 28 and 19 | bench2_slice_mutants |
-| Coverage, lines and branches | 90% | top 98.0% and 97.0%, slice 99.7% and 99.3% | top_cov1, slice_cov1 |
-| Slice setup at SS and hold at FF, routed | no negative slack | -14.1 ps and -10.4 ps at memory pins, open | r1 |
-| Slice router markers | none | 3 on M4 between stacked memories, open | r1 |
-| Slice chains | 16, lengths within 2% | 16 of 248 or 249 flops, 0.40% apart | r1 |
-| Slice hold buffers | under 8% of cell area | 2.93% | r1 |
-| Top chains, IR drop, flat timing | see the specification | not yet built | |
-
+| Peak throughput | 8 G/s (7.99 locked) | 8.00 G/s | top_bench7 |
+| Hit latency | 12 cycles at most | 10 cycles | top_bench7 |
+| Functional peak (3% misses) | 7.2 G/s (project goal) | 4.96 G/s at 5.42% misses, open | top_bench7 |
+| Hashed random traffic | 6.5 G/s (project goal) | 6.76 G/s | top_bench7 |
+| Coverage, lines and branches | 90% | top 98.0% and 97.0%, slice 99.7% and 99.3% | freeze |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 and 19 at each level | freeze |
+| Slice cells | about 24,000 | 23,058 after synthesis | r3 |
+| Top cells | about 18,000 (36,000 ceiling) | 85,126 after synthesis, open | top_p3 |
+| Slice utilization over the L | 53% | 52.9% placed, 56.4% routed, open | r3 |
+| Slice setup at SS and hold at FF, routed | no negative slack | -52.7 ps and -8.8 ps, open | r3 |
+| Slice router markers and DRC | none | 0 markers, 48 V1.S.3 in the GDS, open | r3 |
+| Slice IR drop at the workload's power | 0.6% a rail (locked share) | 1.86%, open | r3 |
+| Slice IR drop in shift | 0.6% a rail (locked share) | 0.013% | r3 |
+| Slice chains | 16, lengths within 2% | 16 of 248 or 249 flops, 0.40% apart | r3 |
+| Slice hold buffers | under 8% of cell area | 3.07% | r3 |
+| SLVT share | at most 35% of cells | slice 10.8% | r3 |
+| Top channels | at most 12 um | 11.3 to 11.7 um | top_p3 |
+| Top setup at placement, SS | WNS no worse than -50 ps | -46.2 ps | top_p3 |
+| Top chains | 8, lengths within 2%, lockup latches at phase crossings | 8 of 6,803 or 6,804 flops, 24 latches | top_c1 |
+| Top clock lines | balanced in func mode | 17.6 ps apart at SS, 58 ps at FF | top_c1 |
+| Top hold buffers | under 8% of cell area | 17,577 buffers after the tree, open | top_c1 |
+| Top global-route overflow | none | 17,989 at placement, 121,686 after the tree, open | top_p3, top_r1 |
+| Top routing, GDS, IR drop, flat timing, full sign-off | see the specification | not reached | top_r1 |
 Figures at the macros rest on their typical-only Liberty and are estimates. Run records are in
 [runs/](runs/README.rst).
 
@@ -64,7 +71,7 @@ protocol models (`make model` installs it with apt).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, as CI runs them (about 25 minutes) |
+| `make ci` | the landing checks, as CI runs them (about 16 minutes) |
 | `make bench` | `signoff` design and bench checks at both levels |
 | `make mutants` | `signoff` mutant checks at both levels |
 | `make place-slice` | the slice from synthesis to detailed placement |
@@ -72,6 +79,13 @@ protocol models (`make model` installs it with apt).
 | `make gds-slice` | the slice's GDS |
 | `make abstract-slice` | the slice's LEF and one Liberty view a corner, for the top |
 | `make place-top` | the top from synthesis to placement |
+| `make scan-top` | the top's scan chains through the slices, with lockup latches |
+| `make gds-top` | the top through clock tree, routing, fill, extraction and GDS |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on every configuration and every project check (hours, outside CI) |
+| `make flat-timing` | flat timing of the top with each slice copy's netlist and SPEF |
+| `make check-targets` | SLVT share, hold buffers, slice utilization and top channels on both final databases |
+| `make check-reset-values` | reset values of the scan-inserted netlists against the RTL |
+| `make reset-xsim` | four-state simulation of the top's RTL and the slice netlist through reset |
 | `make early` | `signoff --early` on both levels |
 | `make model` | the two Murphi models (outside CI) |
 | `make images` | the layout pictures in `doc/images` |
@@ -84,3 +98,14 @@ levels, takes the slice through global placement, runs `signoff run --early` on 
 the top's synthesized netlist, and holds the placed slice to its floorplan targets with
 `scripts/check_floorplan.py`, which must also reject each bad case in `tests/cases/`. Its last line reads
 `N passed, N failed`.
+
+The project's own checks of the layouts and netlists run outside CI, under `make signoff` or one by one:
+chains and their flush simulation at both levels, hold-buffer area, the targets that `signoff` does not
+measure, IR drop at 1.25 times power, flat timing, reset values and the four-state reset simulation. Each
+has bad cases in `tests/cases/` that its `-cases` target must see rejected.
+
+Known weaknesses of the tests: two mutants of the response crossbar's miss ranking survive at the top,
+because no run needs a miss response in the first landing slot within a bound. In the slice, a stuck data
+memory enable and two stuck terms of the fill control's invalidation survive (CI's mutant runs list them).
+The four-state simulation can miss an unknown that reaches an output only through an `if` whose condition is
+unknown, because Icarus then takes the else branch.
