@@ -69,8 +69,10 @@ slices' insertion shrinks less from SS to FF than the top's tree does, so at FF 
 clocked 50 to 60 ps after the top's, hold from the top into the slices fails there, and repair put in
 17,577 hold buffers. The insertion delay of more than a period also costs the derate on each uncommon
 branch. The reset inputs' budgets count from the mean-arrival register at about 1.1 ns, and their
-synchronizers' first stages are clocked far earlier, so those paths fail by about 540 ps. The
-functional SDC's reset budget needs the same fix for sign-off.
+synchronizers' first stages are clocked far earlier, so those paths fail by about 540 ps. The resets
+now count from the ideal clock edge in every mode's SDC, since their bound ignores clock latency. On this
+database the synchronizers' first stages then meet the 1,000 ps bound with 938 ps to spare, where the
+earlier budget failed them by 487 ps.
 
 The tree needs building again: the nine lines balanced at both corners with the slices' insertion from
 their views, the line measurement leaving out the phase ring, and the top's gated branches balanced against

@@ -40,10 +40,12 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 2500 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
-# Resets, counted from the clock edge so that their bound below covers the whole path
+# Resets, counted from the ideal clock edge
+# No register launches them, and their bound below ignores clock latency, so a reference register deep in the
+# tree would only shift them by its latency.
 set resets [get_ports {rst_n presetn}]
-set_input_delay {*}$outside -max 0 $resets
-set_input_delay {*}$outside -min 0 $resets
+set_input_delay -clock capture_clk -max 0 $resets
+set_input_delay -clock capture_clk -min 0 $resets
 
 # Bound the asynchronous resets to one core cycle
 # Each feeds only two-flop synchronizers, which leave the release to their second stage.

@@ -52,10 +52,12 @@ set_port_budget $core_outside tbl_* 550
 # APB port
 set_port_budget $apb_outside apb_* 4500
 
-# Resets, counted from the clock edge so that their bound below covers the whole path
+# Resets, counted from the ideal clock edge
+# No register launches them, and their bound below ignores clock latency, so a reference register deep in the
+# tree would only shift them by its latency.
 set resets [get_ports {rst_n presetn}]
-set_input_delay {*}$core_outside -max 0 $resets
-set_input_delay {*}$core_outside -min 0 $resets
+set_input_delay -clock core_clk -max 0 $resets
+set_input_delay -clock core_clk -min 0 $resets
 
 # Test and scan pins, half the core cycle
 # Case analysis holds the test pins, and the scan pins reach no register until the chains are stitched.
