@@ -177,10 +177,10 @@ $(TOP)/final.odb: $(TOP)/final.stamp
 
 # Layout stream with the slice's own layout, checked against it
 $(TOP)/gds.stamp: FORCE | $(TOP)/final.odb
-	@$(STAMP) $@ $(TOP)/final.odb $(TOP_SLICE_LEF) $(TOP_SLICE_GDS) flow/top/stream.sh flow/top/check_stream.py
+	@$(STAMP) $@ $(TOP)/final.odb $(TOP_SLICE_LEF) $(TOP_SLICE_GDS) flow/common/stream.sh flow/top/check_stream.py
 
 $(TOP)/final.gds: $(TOP)/gds.stamp
-	$(call TOP_TIME,gds) flow/top/stream.sh nhr_top $(TOP)/final.def $(TOP_SLICE_LEF) $(TOP_SLICE_GDS) $@
+	MERGE_GDS=$(TOP_SLICE_GDS) $(call TOP_TIME,gds) flow/common/stream.sh nhr_top $(TOP)/final.def $@ $(TOP_SLICE_LEF)
 	$(FLOW_PYTHON) flow/top/check_stream.py $@ $(TOP_SLICE_GDS) || { rm -f $@; exit 1; }
 
 # Stream check on a bad input

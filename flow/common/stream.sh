@@ -21,11 +21,12 @@ python3 "$FLOW_HOME/util/generate_klayout_tech.py" --template "$platform/KLayout
     --reference-dir "$(dirname "$def")" \
     --lef-files "$platform/lef/asap7_tech_1x_201209.lef" $cell_lefs "$@"
 
-# Merge the cells' layouts into the routed DEF
+# Merge the cells' layouts, and those named in MERGE_GDS, into the routed DEF
 # The kit ships no layout for the fakeram macros, so their cells stay empty and the checks take them as black boxes.
-echo "stream: $def to $gds"
+# At the top, MERGE_GDS names the slice's own layout, which fills the slice cell.
+echo "stream: $def ${MERGE_GDS:+with $MERGE_GDS }to $gds"
 GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name="$design" -rd in_def="$def" \
-    -rd in_files="$cell_gds" \
+    -rd in_files="$cell_gds ${MERGE_GDS:-}" \
     -rd seal_file= -rd out_file="$gds" -rd tech_file="$lyt" -rd layer_map= \
     -r "$FLOW_HOME/util/def2stream.py"
 echo "stream: $gds written"
