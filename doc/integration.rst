@@ -291,8 +291,8 @@ Two bad cases are rejected. With the reset of the miss queue's used count remove
 Hand-off views
 --------------
 
-The flow builds these views for both levels from a clean checkout. None of them is kept in the
-repository.
+The flow builds these views for both levels from a clean checkout. Only the chain and phase map is kept
+in the repository, as ``doc/scan_map.txt``, which ``make scan-map-top`` writes from the top's chain map.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +304,7 @@ repository.
    * - LEF
      - Abstract of each level, with pins, obstructions and the power pins
    * - Liberty
-     - Timing model of each level in functional mode, at SS and FF
+     - Timing model of the slice in functional mode at SS, TT and FF, each written in a session of its own
    * - Netlist
      - Verilog gate netlist after routing, with scan inserted
    * - SPEF
@@ -321,6 +321,6 @@ repository.
      - Hold in every mode at SS and FF, with the hold-buffer area of each level
 
 The SRAM macros' Liberty is typical only. Every timing figure through them is an estimate, and so is
-every view that rests on it. Until a routed slice exists, the slice's LEF and Liberty views are written
-from the placed slice, with ideal clocks and parasitics estimated from the placement, so the top's
-timing through them is an estimate as well.
+every view that rests on it. The slice's LEF and Liberty views are written from the routed slice and its
+extracted parasitics, from an SDC without a driving cell on the clock port. The top has not been routed
+yet, so its GDS, netlist, SPEF and IR reports do not exist.
