@@ -49,14 +49,15 @@ both corners before it can route.
 | Slice IR drop in shift | 0.6% a rail (locked share) | 0.013% | r3 |
 | Slice chains | 16, lengths within 2% | 16 of 248 or 249 flops, 0.40% apart | r3 |
 | Slice hold buffers | under 8% of cell area | 3.07% | r3 |
-| SLVT share | at most 35% of cells | slice 10.8% | r3 |
+| SLVT share | at most 35% of cells | slice 10.8%, top 10.2% | r3, top_c1 |
 | Top channels | at most 12 um | 11.3 to 11.7 um | top_p3 |
 | Top setup at placement, SS | WNS no worse than -50 ps | -46.2 ps | top_p3 |
 | Top chains | 8, lengths within 2%, lockup latches at phase crossings | 8 of 6,803 or 6,804 flops, 24 latches | top_c1 |
 | Top clock lines | balanced in func mode | 17.6 ps apart at SS, 58 ps at FF | top_c1 |
-| Top hold buffers | under 8% of cell area | 17,577 buffers after the tree, open | top_c1 |
+| Top hold buffers | under 8% of cell area | 10.0% in 17,577 buffers after the tree, open | top_c1 |
 | Top global-route overflow | none | 17,989 at placement, 121,686 after the tree, open | top_p3, top_r1 |
 | Top routing, GDS, IR drop, flat timing, full sign-off | see the specification | not reached | top_r1 |
+
 Figures at the macros rest on their typical-only Liberty and are estimates. Run records are in
 [runs/](runs/README.rst).
 
