@@ -87,3 +87,8 @@ Gate-level simulation, routing, LVS, equivalence, crossings, coverage and mutant
 rows were removed. The drop check and the V1 spacing check are new misses, each with a pending row. The
 worst drop lies at the memory clock buffers in the channels between the memory columns, and its cause was
 not traced in this run. The V1 markers are not in the router's own check, and were not traced either.
+
+The drop map of the functional workload (``ir/VDD.voltage.csv`` of the sign-off run), as the largest drop
+in each 10 um square, shows the channels between the memory columns at up to 13 mV, while the rest of the
+slice stays at 5.5 mV or less. The rails are on M1 alone, 18 nm wide, and the slice has no M2 rails, which
+the top's grid has.
