@@ -259,6 +259,7 @@ Records
 - top_c1: the top's scan chains, clock tree and repair.
 - top_r1: the top's global routing, stopped with overflow.
 - freeze: the RTL freeze, with coverage and mutants at the frozen commit.
+- eco1: a timing ECO on the routed slice, whose detailed routing crashed, abandoned.
 
 Runs p1 to p3 used the RTL of run s1. Runs p4 to p6 each took the RTL as it stood when they started,
 which changed between them, with the flow unchanged but for labels and reports.
