@@ -11,7 +11,7 @@ OPENROAD_PYTHON := openroad -no_splash -threads $(NUM_CORES) -exit -no_init -pyt
 YOSYS := yosys -q
 FLOW_COMMON := flow/common/platform.tcl flow/common/load.tcl flow/common/checks.tcl
 
-.PHONY: synth-slice floorplan-slice pdn-slice place-global-slice place-slice scan-slice cts-slice route-slice final-slice gds-slice \
+.PHONY: synth-slice floorplan-slice pdn-slice place-global-slice place-slice scan-slice cts-slice route-slice eco-slice final-slice gds-slice \
 	abstract-slice check-floorplan-cases FORCE
 FORCE:
 
@@ -30,6 +30,7 @@ place-slice: $(SLICE)/3_place.odb
 scan-slice: $(SLICE)/4_scan.odb
 cts-slice: $(SLICE)/4_cts.odb
 route-slice: $(SLICE)/5_route.odb
+eco-slice: $(SLICE)/5_1_eco.odb
 final-slice: $(SLICE)/final.odb
 gds-slice: $(SLICE)/final.gds
 abstract-slice: $(SLICE)/nhr_slice.lef $(SLICE)/nhr_slice_slow.lib $(SLICE)/nhr_slice_typical.lib $(SLICE)/nhr_slice_fast.lib
@@ -115,9 +116,18 @@ $(SLICE)/route.stamp: FORCE | $(SLICE)/4_cts.odb
 $(SLICE)/5_route.odb: $(SLICE)/route.stamp
 	$(SLICE_LAYOUT_ENV) $(call SLICE_TIME,route) $(OPENROAD_LAYOUT) -log $(SLICE)/route.log flow/slice/route.tcl
 
+# Timing ECO on the routed slice, with its extracted parasitics
+$(SLICE)/eco.stamp: FORCE | $(SLICE)/5_route.odb
+	@$(STAMP) $@ $(SLICE)/5_route.odb flow/slice/extract.tcl flow/slice/eco.tcl constraints/nhr_slice/flow.sdc \
+		$(SLICE_LAYOUT_SETTINGS) --value LAYOUT_CORES=$(LAYOUT_CORES)
+
+$(SLICE)/5_1_eco.odb: $(SLICE)/eco.stamp
+	$(SLICE_LAYOUT_ENV) $(call SLICE_TIME,extract) $(OPENROAD_LAYOUT) -log $(SLICE)/extract.log flow/slice/extract.tcl
+	$(SLICE_LAYOUT_ENV) $(call SLICE_TIME,eco) $(OPENROAD_LAYOUT) -log $(SLICE)/eco.log flow/slice/eco.tcl
+
 # Fill, parasitics and final reports
-$(SLICE)/final.stamp: FORCE | $(SLICE)/5_route.odb
-	@$(STAMP) $@ $(SLICE)/5_route.odb flow/slice/final.tcl constraints/nhr_slice/flow.sdc $(SLICE_LAYOUT_SETTINGS)
+$(SLICE)/final.stamp: FORCE | $(SLICE)/5_1_eco.odb
+	@$(STAMP) $@ $(SLICE)/5_1_eco.odb flow/slice/final.tcl constraints/nhr_slice/flow.sdc $(SLICE_LAYOUT_SETTINGS)
 
 $(SLICE)/final.odb: $(SLICE)/final.stamp
 	$(SLICE_LAYOUT_ENV) $(call SLICE_TIME,final) $(OPENROAD_LAYOUT) -log $(SLICE)/final.log flow/slice/final.tcl

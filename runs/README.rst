@@ -178,6 +178,15 @@ detailed routing. Their DRC count is the router's own markers, and their cell ar
      - 0
      - 3,351
      - 24,019
+   * - eco1
+     - slice timing ECO, routed again, filled, extracted and streamed
+     - -26.5
+     - -151
+     - -12.7
+     - 0
+     - 0
+     - not kept
+     - not kept
    * - top_s1
      - top synthesis
      - not timed
@@ -259,7 +268,7 @@ Records
 - top_c1: the top's scan chains, clock tree and repair.
 - top_r1: the top's global routing, stopped with overflow.
 - freeze: the RTL freeze, with coverage and mutants at the frozen commit.
-- eco1: a timing ECO on the routed slice, whose detailed routing crashed, abandoned.
+- eco1: the timing ECO on the routed slice, and the slice's sign-off run on it.
 
 Runs p1 to p3 used the RTL of run s1. Runs p4 to p6 each took the RTL as it stood when they started,
 which changed between them, with the flow unchanged but for labels and reports.

@@ -5,7 +5,7 @@ source [file dirname [info script]]/../common/checks.tcl
 source [file dirname [info script]]/../common/corners.tcl
 source $::env(DESIGN_DIR)/layout_settings.tcl
 
-read_db $build/5_route.odb
+read_db $build/5_1_eco.odb
 read_kit_corners
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1

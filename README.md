@@ -24,8 +24,9 @@ and the spine's routing use at placement in
 ## Status
 
 Neither level is signed off. The RTL is frozen at commit c8abc02 ([runs/freeze.rst](runs/freeze.rst)).
-The slice has been through scan, clock tree, routing, GDS and a full sign-off run (run r3), which ends
-SIGNOFF OPEN with every miss in `signoff/pending`. The top has been through scan with lockup latches and a
+The slice has been through scan, clock tree, routing, a timing ECO on the routed database, GDS and a full
+sign-off run (runs r3 and eco1), which ends SIGNOFF OPEN with every miss in `signoff/pending`. Its timing
+meets sign-off in every mode and corner. The top has been through scan with lockup latches and a
 clock tree (run top_c1), whose skew and hold repair leave its timing far from closed.
 Its global route ended with 121,686 overflows in the spine (run top_r1) and was stopped, so the top has
 no routed database, GDS, flat timing or full sign-off run yet. The spine holds 85,126 cells against
@@ -42,14 +43,14 @@ both corners before it can route.
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 and 19 at each level | freeze |
 | Slice cells | about 24,000 | 23,058 after synthesis | r3 |
 | Top cells | about 18,000 (36,000 ceiling) | 85,126 after synthesis, open | top_p3 |
-| Slice utilization over the L | 53% | 52.9% placed, 56.4% routed, open | r3 |
-| Slice setup at SS and hold at FF, routed | no negative slack | -52.7 ps and -8.8 ps, open | r3 |
-| Slice router markers and DRC | none | 0 markers, 48 V1.S.3 in the GDS, open | r3 |
-| Slice IR drop at the workload's power | 0.6% a rail (locked share) | 1.86%, open | r3 |
+| Slice utilization over the L | 53% | 52.9% placed, 56.5% routed, open | eco1 |
+| Slice setup and hold, every mode, SS and FF, sign-off | no negative slack | +2.9 ps setup, +10.0 ps hold | eco1 |
+| Slice router markers and DRC | none | 0 markers, 48 V1.S.3 in the GDS, open | eco1 |
+| Slice IR drop at the workload's power | 0.6% a rail (locked share) | 1.86%, open | eco1 |
 | Slice IR drop in shift | 0.6% a rail (locked share) | 0.013% | r3 |
 | Slice chains | 16, lengths within 2% | 16 of 248 or 249 flops, 0.40% apart | r3 |
-| Slice hold buffers | under 8% of cell area | 3.07% | r3 |
-| SLVT share | at most 35% of cells | slice 10.8%, top 10.2% | r3, top_c1 |
+| Slice hold buffers | under 8% of cell area | 3.30% | eco1 |
+| SLVT share | at most 35% of cells | slice 10.8%, top 10.2% | eco1, top_c1 |
 | Top channels | at most 12 um | 11.3 to 11.7 um | top_p3 |
 | Top setup at placement, SS | WNS no worse than -50 ps | -46.2 ps | top_p3 |
 | Top chains | 8, lengths within 2%, lockup latches at phase crossings | 8 of 6,803 or 6,804 flops, 24 latches | top_c1 |
@@ -77,7 +78,8 @@ protocol models (`make model` installs it with apt).
 | `make mutants` | `signoff` mutant checks at both levels |
 | `make place-slice` | the slice from synthesis to detailed placement |
 | `make route-slice` | the slice through scan, clock tree and routing |
-| `make gds-slice` | the slice's GDS |
+| `make eco-slice` | the timing ECO on the routed slice |
+| `make gds-slice` | the slice's GDS, after the ECO, fill and extraction |
 | `make abstract-slice` | the slice's LEF and one Liberty view a corner, for the top |
 | `make place-top` | the top from synthesis to placement |
 | `make scan-top` | the top's scan chains through the slices, with lockup latches |
