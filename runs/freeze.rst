@@ -39,6 +39,8 @@ These were found after the freeze, each by a report, and none has been made yet:
 - The reset-value check showed that synthesis merges the core reset tree's registers, so all eight
   slices' ``rst_n`` come from one flop (``Removed top 7 bits (of 8) from FF cell ... slice_rst_n`` in the
   top's synthesis log). The whole core still leaves reset in one cycle, but the tree no longer spreads
-  the load across the die. The registers need a keep attribute.
+  the load across the die. A keep attribute on the tree's wires was tried in a synthesis of the reset
+  control alone and did not stop the merge. Each stage needs a cell that synthesis keeps, for example a
+  kept wrapper module.
 - Run top_p3 left 24 endpoints failing placement, in the port input buffers, whose ready depends on
   the request crossbar's lane ready at the far columns, about 600 um of wire out and back in one cycle.
