@@ -49,6 +49,17 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+
+# Repair slew on the nets that the repairs made
+# Those nets are not in the routed parasitics, so the timer took them as bare pins, and a hold cell drove ten
+# scan enable buffers 0.3 ps over the slew limit. Estimating every net and reading the routed parasitics again
+# leaves estimates on the new nets only.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+    read_spef -corner $corner $build/5_route.spef
+}
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+report_corner_slacks "eco, repaired"
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
