@@ -58,12 +58,12 @@ proc slice_insertion {lib corner} {
 }
 
 # Give the clock arrival at a pin on one corner, in ps, midway between early and late
-proc pin_arrival {pin corner} {
+proc pin_arrival {pin corner {clock core_clk}} {
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $arrivals core_clk]} {
-        fail "core_clk does not reach [get_full_name $pin]"
+    if {![dict exists $arrivals $clock]} {
+        fail "$clock does not reach [get_full_name $pin]"
     }
-    set corners [dict get $arrivals core_clk]
+    set corners [dict get $arrivals $clock]
     if {$corner eq ""} {
         set corner [lindex [dict keys $corners] 0]
     }

@@ -35,6 +35,13 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "cts: [llength $ring_clocks] phase ring clock pins taken off the clock net"
 
+# Take the APB clock mux's phase 0 input off the clock net too
+# In test modes the APB registers take phase 0 through this mux and the APB tree. As a sink of the top's tree, the
+# input was reached after the tree builder's delay buffers, and the APB registers 1.1 ns after the top's registers
+# (shift hold -1.06 ns in run top_t2).
+set apb_mux_input [[$block findInst $apb_clock_mux] findITerm B1]
+$apb_mux_input disconnect
+
 # Build the tree at the slow corner alone
 # The tree builder balances the nine gated lines below clk, and counts each slice from its clock pin by the
 # view's max_clock_tree_path.
@@ -93,6 +100,36 @@ dict for {name count} $added {
 if {![dict size $added]} {
     puts "cts: no line needed a delay buffer"
 }
+
+# Hang the APB clock mux's phase 0 input on the root of the top's register tree
+set top_root [[[$block findInst $top_clock_gate] findITerm GCLK] getNet]
+set first_delay [$block findInst clock_delay_top_0]
+if {$first_delay ne "NULL"} {
+    set top_root [[$first_delay findITerm Y] getNet]
+}
+$apb_mux_input connect $top_root
+estimate_parasitics -placement
+
+# Delay it until the APB registers meet the top's registers in test modes
+# The SDC passes only pclk through the mux, so the mux and the APB tree are measured on that clock.
+set top_registers [dict get [clock_lines "" $insertion] top registers]
+set apb_registers [dict values [dict get [::clock_arrival::latencies] apb_clk]]
+set apb_registers [sta::time_sta_ui [expr {[tcl::mathop::+ {*}[lmap corners $apb_registers {lindex [dict values $corners] 0}]] \
+    / [llength $apb_registers]}]]
+set behind_input [expr {$apb_registers - [pin_arrival [get_pins $apb_clock_mux/A1] "" apb_clk]}]
+set input_arrival [pin_arrival [get_pins $apb_clock_mux/B1] ""]
+set count [expr {max(0, int(($top_registers - $input_arrival - $behind_input) / $clock_delay_step))}]
+puts [format "cts: APB mux input reached at %.1f ps, the APB registers %.1f ps behind it, the top's registers at %.1f ps" \
+    $input_arrival $behind_input $top_registers]
+lassign [[$block findInst $apb_clock_mux] getLocation] x y
+for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -load_pins [get_pins $apb_clock_mux/B1] -buffer_cell $clock_delay_buffer -buffer_name clock_delay_apb_$i \
+        -net_name clock_delay_apb_${i}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: %d %s added ahead of the APB mux, its input now reached at %.1f ps" $count $clock_delay_buffer \
+    [pin_arrival [get_pins $apb_clock_mux/B1] ""]]
 
 # Report the tree
 estimate_parasitics -placement

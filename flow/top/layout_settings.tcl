@@ -8,6 +8,7 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 12
 set clock_cluster_diameter 30
 set top_clock_gate u_clock_ctrl.u_top_gate.u_cell
+set apb_clock_mux u_clock_ctrl.u_apb_mux.u_cell
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_step 25
 set clock_balance_tolerance 20

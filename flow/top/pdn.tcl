@@ -43,29 +43,42 @@ foreach net {VDD VSS} {
     }
 }
 
-# Find the centre line of every M9 strap
-set straps {}
+# Find the centre line of every M9 strap of each net
+set straps {VDD {} VSS {}}
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne $supply_pin_layer} continue
-            lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] $net]
+            dict lappend straps $net [expr {([$box xMin] + [$box xMax]) / 2}]
         }
     }
+    dict set straps $net [lsort -unique -integer [dict get $straps $net]]
 }
-set straps [lsort -unique -integer -index 0 $straps]
 
-# Set the bumps on the straps, each rail's on a square pitch and the two rails half a pitch apart
-# Strap k and row j carry a bump where k + j is even, so that each rail's bumps are one pitch apart in both directions.
+# Set the bumps on a grid of half the bump pitch, on the points where column k plus row j is even
+# Even columns carry VDD and odd ones VSS, so that each rail's bumps are one pitch apart in both directions and
+# the two rails stand half a pitch apart. Each bump sits on the strap of its rail nearest its column.
 set step [expr {round($bump_pitch / 2.0 * $dbu)}]
 set die [$block getDieArea]
+set columns [expr {[$die dx] / $step}]
 set rows [expr {[$die dy] / $step}]
+set first_column [expr {[$die xMin] + ([$die dx] - ($columns - 1) * $step) / 2}]
 set first_row [expr {[$die yMin] + ([$die dy] - ($rows - 1) * $step) / 2}]
 set bumps {VDD {} VSS {}}
-foreach strap $straps k [lsearch -all $straps *] {
-    lassign $strap x net
+for {set k 0} {$k < $columns} {incr k} {
+    set column [expr {$first_column + $k * $step}]
     for {set j 0} {$j < $rows} {incr j} {
         if {($k + $j) % 2} continue
+        set net [expr {$k % 2 ? "VSS" : "VDD"}]
+        set x [lindex [dict get $straps $net] 0]
+        foreach strap [dict get $straps $net] {
+            if {abs($strap - $column) < abs($x - $column)} {
+                set x $strap
+            }
+        }
+        if {abs($x - $column) > $step / 4} {
+            fail "bump at column $k, row $j has no $net strap within a quarter of the bump pitch"
+        }
         dict lappend bumps $net [format {["%s", %.3f, %.3f]} $supply_pin_layer \
             [expr {double($x) / $dbu}] [expr {double($first_row + $j * $step) / $dbu}]]
     }

@@ -9,6 +9,14 @@ read_liberty $::env(SLICE_LIB)
 read_sdc_checked $flow_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Give every tied pin a tie cell of its own
+# Synthesis maps each constant to one tie cell. Its net ran across the die to the slices' clock gates, at 4.4 ns
+# of slew in run top_t2.
+foreach {cell pin} [list $tie_low_cell L $tie_high_cell H] {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 0 $library/$cell/$pin
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

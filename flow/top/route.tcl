@@ -6,14 +6,13 @@ source [file dirname [info script]]/../common/corners.tcl
 source $::env(DESIGN_DIR)/layout_settings.tcl
 source $::env(DESIGN_DIR)/clock_lines.tcl
 
-# Route through congestion in this first pass
-# The clock tree of run top_c1 left 17,577 hold buffers in the spine, whose global route did not converge in
-# nine rounds of two minutes each. This pass routes through the overflow without timing repair, so that the
-# top reaches sign-off once, and its markers stand as a miss.
+# Route through any congestion that is left, and repair timing on the global routes
+# Run top_t2 stopped global routing after five rounds with 1,995 overflow, all of it on about ten long repair nets
+# that crossed a slice. Thirty rounds took them round through the channels with no overflow.
 set route_through_congestion 1
-set route_congestion_iterations 5
-set route_repair_timing 0
-set route_iterations 5
+set route_congestion_iterations 30
+set route_repair_timing 1
+set route_iterations 20
 
 read_db $build/4_cts.odb
 read_kit_corners

@@ -42,14 +42,15 @@ set pin_depth 0.3
 
 # Power grid
 # Rails and the M5 and M6 straps serve the spine and channels. M7 joins those and the slices' M6 pins, and M8 and M9
-# carry the current from the bumps, whose columns lie on the M9 straps.
+# carry the current from the bumps. M8 and M9 carry no signals, so their straps stand at the kit's wide-metal
+# spacing. At a 25 and 50 um pitch they dropped 12.1% of VDD in run top_t2.
 set rail_layers {M1 M2}
 set rail_width 0.018
 set strap_layers {M5 M6 M7 M8 M9}
 set strap_widths {0.12 0.288 0.544 1.6 1.6}
-set strap_spacings {0.072 0.096 4.856 10.9 23.4}
-set strap_pitches {5.4 5.4 10.8 25.0 50.0}
-set strap_offsets {0.3 0.513 2.0 5.0 12.5}
+set strap_spacings {0.072 0.096 4.856 1.0 1.0}
+set strap_pitches {5.4 5.4 10.8 5.2 5.2}
+set strap_offsets {0.3 0.513 2.0 1.0 1.0}
 set slice_power_layer M6
 set supply_pin_layer M9
 set bump_pitch 50.0
