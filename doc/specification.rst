@@ -610,7 +610,7 @@ been placed with that abstract.
    * - Pins
      - 528 west, 528 east, 165 north and 103 south
    * - Bumps
-     - 84 VDD and 105 VSS on the M9 straps, each rail on a 50 um pitch, the two rails 25 um apart
+     - 105 VDD and 84 VSS on the M9 straps, each rail on a 50 um pitch, the two rails 25 um apart
 
 Layers
 ~~~~~~
@@ -626,8 +626,8 @@ Layers
      - M1 and M2 rails, M5 and M6 straps, power pins on M6
    * - ``nhr_top``
      - M2 to M7, west and east pins on M4 and M6, north and south pins on M3 and M5
-     - M1 and M2 rails, M5 and M6 straps, M7 straps onto the slices' M6, M8 and M9 from bumps on a
-       50 um pitch
+     - M1 and M2 rails, M5 and M6 straps, M7 straps onto the slices' M6, M8 and M9 straps of 1.6 um
+       at 5.2 um a rail from bumps on a 50 um pitch
 
 Sizes
 ~~~~~

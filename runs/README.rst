@@ -259,6 +259,15 @@ detailed routing. Their DRC count is the router's own markers, and their cell ar
      - 0
      - 3,337 (sign-off)
      - not kept
+   * - r6
+     - slice as r5 with slew repaired on the ECO's new nets, streamed
+     - +21.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 3,337 (sign-off)
+     - 23,841
    * - top_t2
      - top with a 95.85 um spine, lines balanced by the slices' port registers, routed, filled, extracted, streamed
      - -81.8
@@ -299,11 +308,12 @@ Records
 - r4: a new power grid and a tree kept beside its loads in the slice, with its sign-off run.
 - r5: the row-end straps moved into the row, with its sign-off run.
 - top_t2: the top with a wider spine, routed and streamed for the first time, with its sign-off runs.
+- r6: slew repair on the slice ECO's new nets, the first slice run to sign off.
 
 Runs p1 to p3 used the RTL of run s1. Runs p4 to p6 each took the RTL as it stood when they started,
 which changed between them, with the flow unchanged but for labels and reports.
 Run p7 took the RTL with ``MISS_QUEUE_DEPTH`` set to 16 in the package, where runs p1 to p6 had 32.
 
 The slice's abstract (``nhr_slice.lef``) and timing views (``nhr_slice_slow.lib`` and ``nhr_slice_fast.lib``)
-come from the routed slice and its extracted parasitics, run r5 being the latest. The top of run top_t2 was built on the views of run eco1. ``make abstract-slice
+come from the routed slice and its extracted parasitics, run r6 being the latest. The top of run top_t2 was built on the views of run eco1, and run top_t3 on those of run r6. ``make abstract-slice
 SLICE_VIEW_SOURCE=build/nhr_slice/3_place.odb SLICE_VIEW_SPEF=`` writes them from the placed slice, as in run p7.

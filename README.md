@@ -19,17 +19,16 @@ The picture shows the routed and filled top of run top_t2: eight slices in two r
 row mirrored so that every slice's south edge and pins face the spine, and the top's own logic in the
 spine. Its placement is in [doc/images/nhr_top_place.png](doc/images/nhr_top_place.png), the spine's
 routing use at placement in [doc/images/nhr_top_spine_congestion.png](doc/images/nhr_top_spine_congestion.png),
-and the routed slice of run r5 in [doc/images/nhr_slice_route.png](doc/images/nhr_slice_route.png).
+and the routed slice of run r6 in [doc/images/nhr_slice_route.png](doc/images/nhr_slice_route.png).
 
 ## Status
 
-Neither level is signed off. The RTL is frozen at commit c8abc02 ([runs/freeze.rst](runs/freeze.rst)).
+The slice is signed off and the top is not. The RTL is frozen at commit c8abc02 ([runs/freeze.rst](runs/freeze.rst)).
 
-The slice of run r5 has been through scan, clock tree, routing, a timing ECO, GDS and a full sign-off
-run, which passes 26 checks and fails one: 9 inputs of the scan enable tree's buffers at 0.3203 ns
-against the 0.32 ns slew limit. Its timing, IR drop, clocks, DRC and LVS pass, and its chains, flush
-simulation, hold buffers and reset values pass the project's checks. Its utilization after the ECO is
-56.4% against 53%.
+The slice of run r6 is signed off. It has been through scan, clock tree, routing, a timing ECO and GDS,
+and its full sign-off run ends in SIGNOFF PASS, with the shift workload's power and IR drop passing too
+([runs/r6.rst](runs/r6.rst)). Its chains, flush simulation, hold buffers and reset values pass the
+project's checks. Its utilization after the ECO is 56.4% against 53%, which stays open.
 
 The top of run top_t2 is routed, filled, extracted and streamed for the first time, on the slice views of
 run eco1, which came before the slice's new power grid and tree. Its first sign-off run
@@ -53,16 +52,16 @@ its flush simulation stand in for them.
 | Hashed random traffic | 6.5 G/s (project goal) | 6.76 G/s | top_bench7 |
 | Coverage, lines and branches | 90% | top 98.0% and 97.0%, slice 99.7% and 99.3% | freeze |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 and 19 at each level | freeze |
-| Slice cells | about 24,000 | 23,058 after synthesis | r5 |
+| Slice cells | about 24,000 | 23,058 after synthesis | r6 |
 | Top cells | about 18,000 (36,000 ceiling) | 85,126 after synthesis, open | top_t2 |
-| Slice utilization over the L | 53% | 56.4% routed, open | r5 |
-| Slice setup and hold, every mode, SS and FF, sign-off | no negative slack | +26.2 ps setup, +10.0 ps hold | r5 |
-| Slice slew, sign-off | 0.32 ns | 0.3203 ns on 9 scan enable buffer inputs, open | r5 |
-| Slice clock pin slew and port skew, sign-off | 60 ps at TT, 50 ps | pass | r5 |
-| Slice router markers, DRC and LVS | none | 0 markers, DRC and LVS pass | r5 |
-| Slice IR drop at the workload's power | 0.6% a rail (locked share) | 0.25% on VDD, 0.31% on VSS | r5 |
-| Slice chains | 16, lengths within 2% | 16 of 248 or 249 flops, 0.40% apart | r5 |
-| Slice hold buffers | under 8% of cell area | 2.31% | r5 |
+| Slice utilization over the L | 53% | 56.4% routed, open | r6 |
+| Slice setup and hold, every mode, SS and FF, sign-off | no negative slack | +26.2 ps setup, +10.0 ps hold | r6 |
+| Slice slew, sign-off | 0.32 ns | 0.3151 ns worst | r6 |
+| Slice clock pin slew and port skew, sign-off | 60 ps at TT, 50 ps | pass | r6 |
+| Slice router markers, DRC and LVS | none | 0 markers, DRC and LVS pass | r6 |
+| Slice IR drop at the workload's power | 0.6% a rail (locked share) | 0.25% on VDD, 0.31% on VSS | r6 |
+| Slice chains | 16, lengths within 2% | 16 of 248 or 249 flops, 0.40% apart | r6 |
+| Slice hold buffers | under 8% of cell area | 2.31% | r6 |
 | SLVT share | at most 35% of cells | slice 11.0%, top 9.9% | r5, top_t2 |
 | Top channels | at most 12 um | 11.3 to 11.7 um | top_t2 |
 | Top setup and hold, func mode, sign-off | no negative slack | -81.8 ps setup at SS, -64.6 ps hold at FF, open | top_t2 |
@@ -73,6 +72,7 @@ its flush simulation stand in for them.
 | Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 12.1% on VDD, 6.9% on VSS, open | top_t2 |
 | Top router markers and LVS | none | 16 shorts on one net, a VDD to VSS short in LVS, open | top_t2 |
 | Top flat timing, func mode | no negative slack | -654.6 ps setup at SS, -608.1 ps hold at SS, open | top_t2 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | r6 |
 | Top sign-off | SIGNOFF PASS | not signed off, see runs/top_t2.rst | top_t2 |
 
 Figures at the macros rest on their typical-only Liberty and are estimates. Run records are in
