@@ -101,35 +101,54 @@ if {![dict size $added]} {
     puts "cts: no line needed a delay buffer"
 }
 
-# Hang the APB clock mux's phase 0 input on the root of the top's register tree
+# Hang the APB clock mux's phase 0 input on the root of the top's register tree, through a chain of delay buffers
+# The chain starts beside the root's driver and steps towards the mux, because a bare wire to the mux slowed the
+# whole register tree by 230 ps. Its length lets the APB registers meet the top's registers in test modes. The SDC
+# passes only pclk through the mux, so the mux and the APB tree are measured on that clock.
 set top_root [[[$block findInst $top_clock_gate] findITerm GCLK] getNet]
 set first_delay [$block findInst clock_delay_top_0]
 if {$first_delay ne "NULL"} {
     set top_root [[$first_delay findITerm Y] getNet]
 }
-$apb_mux_input connect $top_root
-estimate_parasitics -placement
-
-# Delay it until the APB registers meet the top's registers in test modes
-# The SDC passes only pclk through the mux, so the mux and the APB tree are measured on that clock.
+set root_driver [[$top_root getFirstOutput] getInst]
 set top_registers [dict get [clock_lines "" $insertion] top registers]
+set root_arrival [pin_arrival [get_pins [$root_driver getName]/[[[$top_root getFirstOutput] getMTerm] getName]] ""]
 set apb_registers [dict values [dict get [::clock_arrival::latencies] apb_clk]]
 set apb_registers [sta::time_sta_ui [expr {[tcl::mathop::+ {*}[lmap corners $apb_registers {lindex [dict values $corners] 0}]] \
     / [llength $apb_registers]}]]
 set behind_input [expr {$apb_registers - [pin_arrival [get_pins $apb_clock_mux/A1] "" apb_clk]}]
-set input_arrival [pin_arrival [get_pins $apb_clock_mux/B1] ""]
-set count [expr {max(0, int(($top_registers - $input_arrival - $behind_input) / $clock_delay_step))}]
-puts [format "cts: APB mux input reached at %.1f ps, the APB registers %.1f ps behind it, the top's registers at %.1f ps" \
-    $input_arrival $behind_input $top_registers]
-lassign [[$block findInst $apb_clock_mux] getLocation] x y
-for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -load_pins [get_pins $apb_clock_mux/B1] -buffer_cell $clock_delay_buffer -buffer_name clock_delay_apb_$i \
-        -net_name clock_delay_apb_${i}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+set target [expr {$top_registers - $behind_input}]
+puts [format "cts: top register tree's root at %.1f ps, its registers at %.1f ps, the APB registers %.1f ps behind the mux" \
+    $root_arrival $top_registers $behind_input]
+$apb_mux_input connect $top_root
+estimate_parasitics -placement
+
+# Lay four fifths of the expected chain along the way, then add one buffer at a time beside the mux
+# A buffer in the chain gave 29.5 ps instead of the 25 ps expected, which left the APB registers 50 ps late.
+set expected [expr {max(1, int(($target - $root_arrival) / $clock_delay_step))}]
+set first [expr {max(1, int(0.8 * $expected))}]
+lassign [$root_driver getLocation] root_x root_y
+lassign [[$block findInst $apb_clock_mux] getLocation] mux_x mux_y
+set count 0
+while {$count < 2 * $expected} {
+    set fraction [expr {min(1.0, $count / double($expected))}]
+    set x [expr {($root_x + ($mux_x - $root_x) * $fraction) / $dbu}]
+    set y [expr {($root_y + ($mux_y - $root_y) * $fraction) / $dbu}]
+    insert_buffer -load_pins [get_pins $apb_clock_mux/B1] -buffer_cell $clock_delay_buffer -buffer_name clock_delay_apb_$count \
+        -net_name clock_delay_apb_${count}_net -location [list $x $y]
+    incr count
+    if {$count < $first} continue
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrival [pin_arrival [get_pins $apb_clock_mux/B1] ""]
+    if {$arrival + $clock_delay_step / 2.0 >= $target} break
 }
 detailed_placement
 estimate_parasitics -placement
-puts [format "cts: %d %s added ahead of the APB mux, its input now reached at %.1f ps" $count $clock_delay_buffer \
-    [pin_arrival [get_pins $apb_clock_mux/B1] ""]]
+sta::worst_slack_cmd max
+puts [format "cts: %d %s added ahead of the APB mux, its input now reached at %.1f ps, the APB registers at about %.1f ps" \
+    $count $clock_delay_buffer [pin_arrival [get_pins $apb_clock_mux/B1] ""] \
+    [expr {[pin_arrival [get_pins $apb_clock_mux/B1] ""] + $behind_input}]]
 
 # Report the tree
 estimate_parasitics -placement
