@@ -1,0 +1,132 @@
+top_t3: the top on the signed-off slice, with a dense upper grid and the APB test clock balanced
+==============================================================================================
+
+Run top_t3 took the top from synthesis to GDS (``make gds-top``, 8 threads) on run r6's slice views, with
+five changes against run top_t2. Each answers a failure that top_t2's sign-off run showed.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failure in top_t2
+     - Cause found
+     - Change
+   * - IR drop 12.1% on VDD, 26 mV lost even beside a bump
+     - The M9 straps stood 50 um apart a rail and the M8 straps 25 um, so each bump's current ran tens of
+       microns along a single 1.6 um strap
+     - M8 and M9 straps of 1.6 um at 5.2 um a rail, the kit's wide-metal spacing. The bumps keep their
+       50 um grid and sit on the nearest strap of their rail (105 VDD, 84 VSS).
+   * - 4.4 ns of slew at the phase gates' test enables
+     - Synthesis maps each constant to one tie cell, whose net crossed the die
+     - ``repair_tie_fanout`` after global placement, 440 tie cells
+   * - 1,995 overflow after the tree, 16 shorts over slice 6, the LVS short
+     - Five rounds of global routing left ten long repair nets straight over slice 6, on its blocked M3.
+       A probe on top_t2's tree with 30 rounds took them round through the channels with no overflow.
+     - 30 rounds of global routing, and timing repair at global route switched on again
+   * - 1.06 ns of hold in shift mode at the APB registers
+     - The APB clock mux's phase 0 input was a sink of the top's tree, reached after the builder's delay
+       buffers, and the APB tree followed the mux
+     - The input comes off the tree while it is built and hangs on the root of the top's register tree
+       through a chain of delay buffers, sized buffer by buffer
+   * - Slice views of run eco1
+     - The top had not been rebuilt since
+     - Run r6's views
+
+Clock tree
+----------
+
+.. code-block:: text
+
+   cts, tree builder: the nine lines end 427.6 ps apart
+   cts: top register tree's root at 510.4 ps, its registers at 1155.5 ps, the APB registers 258.6 ps behind the mux
+   cts: 13 BUFx4_ASAP7_75t_L added ahead of the APB mux, its input now reached at 902.9 ps, the APB registers at about 1161.5 ps
+   cts: top registers reached at 1162.5 ps on average, 513.5 to 1225.1 ps over 22546 registers
+   cts: the nine lines end 19.0 ps apart
+
+Two earlier tries of the APB chain in this run were stopped at the tree stage. A bare wire from the root to
+the mux slowed the whole register tree from 1,155 to 1,392 ps, and a chain sized by the expected 25 ps a
+buffer left the APB registers 50 ps behind the top's.
+
+Repair and routing
+------------------
+
+.. code-block:: text
+
+   repair, before: SS setup WNS -297.5 ps, TNS -17817.1 ps, hold WNS -195.3 ps
+   repair, before: FF setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -149.8 ps
+   [INFO RSZ-0032] Inserted 14525 hold buffers.
+   repair, after: SS setup WNS -109.7 ps, TNS -1076.8 ps, hold WNS -39.0 ps
+   repair, after: FF setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -68.3 ps
+   Total         14438755       2676058           18.53%             0 /  0 /  0
+   route, global routes: SS setup WNS -514.1 ps, TNS -16283.3 ps, hold WNS -49.9 ps
+   route, global routes: FF setup WNS -324.8 ps, TNS -1192.1 ps, hold WNS -78.4 ps
+
+Global routing after the tree ended with no overflow, where top_t2 had 1,995. On the global routes,
+``repair_design`` found 222 slew violations, and setup repair then took the worst from -205.9 ps
+(``scan_out[2]``) to -138.8 ps, at the enable of a response crossbar output gate.
+Hold repair on the global routes stopped with RSZ-0064 after 1,557 more hold buffers:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 1557 hold buffers.
+   route, repaired: SS setup WNS -142.7 ps, TNS -3176.9 ps, hold WNS -43.8 ps
+   route, repaired: FF setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -74.5 ps
+
+Detailed routing ended clean after six rounds. The routing stage took 2 h 54 min at 8 threads, global
+routing and repair included.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 43396.
+   [INFO DRT-0199]   Number of violations = 8616.
+   [INFO DRT-0199]   Number of violations = 6938.
+   [INFO DRT-0199]   Number of violations = 241.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 0.
+   route: 0 violations after detailed routing
+
+Fill, extraction and GDS
+------------------------
+
+.. code-block:: text
+
+   final, extracted: SS setup WNS -80.0 ps, TNS -3599.8 ps, hold WNS -46.2 ps
+   final, extracted: FF setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -61.1 ps
+   final: SS the nine lines end 64.0 ps apart
+   final: FF the nine lines end 36.6 ps apart
+   check_stream: .../nhr_top/final.gds holds nhr_slice as .../nhr_slice/final.gds draws it
+
+Setup TNS fell from -24,434 ps in top_t2 to -3,600 ps, and the worst setup and hold stayed about where
+they were.
+
+Project checks
+--------------
+
+.. code-block:: text
+
+   PASS slvt: 10.1% of 110720 cells are SLVT, 35711 LVT and 63826 RVT (at most 35%)
+   FAIL hold_buffers: 9.27% of cell area, 16029 hold buffers of 1635.0 um2 in 17634.5 um2 (under 8%)
+   PASS channels: 12 channels from 11.340 to 11.664 um (at most 12 um)
+   PASS lockup: 24 phase crossings, each into the next later phase through one high-transparent latch on the receiving line
+   PASS synchronizers: 6 synchronizer first stages, none ends a chain or a top segment
+   check_top_chains: 54431 flops on 8 chains match .../nhr_top/final.odb
+   check_reset_values: PASS 1849 flops hold their RTL reset values
+   check_reset_values: PASS 1461 flops hold their RTL reset values
+
+The reset-value check ran on the slice's final netlist of run r6 and the top's scan netlist of this run.
+Hold buffers grew from 8.83% to 9.27% of the cell area, 14,525 from the repair stage and 1,557 from repair
+on the global routes.
+
+Flat timing, func mode, from ``make flat-timing`` (2 threads):
+
+.. code-block:: text
+
+   nhr_top func SS: setup WNS -824.6 ps, TNS -307527.2 ps; hold WNS -676.0 ps, TNS -385199.4 ps
+   worst setup path across a slice boundary: -824.6 ps  u_slice7/u_lookup_pipe.stage2_key[6]$_DFF_P_/QN -> scan_out[4]
+   worst hold path across a slice boundary: -55.6 ps  u_slice0/rsp_result[40]$_DFF_P_/QN -> u_rsp_xbar.g_slice[0].u_stage.wait_second[40]$_DFF_P_/D
+   nhr_top func FF: setup WNS -382.3 ps, TNS -13427.1 ps; hold WNS -433.4 ps, TNS -237432.9 ps
+
+Flat timing still fails in func mode, on the same path into a scan output as in top_t2, and the hold
+misses were not traced in this run.

@@ -13,9 +13,9 @@ distributor, command bus, APB registers, clock and reset control). The specifica
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top, run top_t2](doc/images/nhr_top_route.png)
+![Routed top, run top_t3](doc/images/nhr_top_route.png)
 
-The picture shows the routed and filled top of run top_t2: eight slices in two rows of four, the lower
+The picture shows the routed and filled top of run top_t3: eight slices in two rows of four, the lower
 row mirrored so that every slice's south edge and pins face the spine, and the top's own logic in the
 spine. Its placement is in [doc/images/nhr_top_place.png](doc/images/nhr_top_place.png), the spine's
 routing use at placement in [doc/images/nhr_top_spine_congestion.png](doc/images/nhr_top_spine_congestion.png),
@@ -30,15 +30,14 @@ and its full sign-off run ends in SIGNOFF PASS, with the shift workload's power 
 ([runs/r6.rst](runs/r6.rst)). Its chains, flush simulation, hold buffers and reset values pass the
 project's checks. Its utilization after the ECO is 56.4% against 53%, which stays open.
 
-The top of run top_t2 is routed, filled, extracted and streamed for the first time, on the slice views of
-run eco1, which came before the slice's new power grid and tree. Its first sign-off run
-([runs/top_t2.rst](runs/top_t2.rst)) passed the function, mutant, coverage, grid, macro, placement and
-power checks, and every gate-level simulation. Its IR drop from the bumps is 12.1% against 1.8%, and its timing is not closed: -81.8 ps of setup at SS and -64.6 ps of hold at FF
-in func mode, and flat timing fails in every mode. The router left 16 shorts on one repair net over a
-slice, which LVS reads as a short from VDD to VSS. The top's GDS has not been through the DRC deck, whose
-run was stopped at 63 of 518 windows. The top holds 85,126 cells after synthesis against 18,000 planned,
-so the spine was widened to 95.85 um (design review row S6). `make` now rebuilds the top on run r5's
-slice views, which has not been run.
+The top of run top_t3 is built on run r6's slice views and is routed, filled, extracted and streamed
+([runs/top_t3.rst](runs/top_t3.rst)). Global routing ended with no overflow and detailed routing with no
+violations. The flow's extracted timing is -80.0 ps of setup at SS and -61.1 ps of hold at FF. Its upper
+power grid was made denser, every tied pin has its own tie cell, and the APB clock mux's test input is
+balanced against the top's registers, each answering a failure of run top_t2's sign-off run. The top has
+not had a full sign-off run on top_t3. The checks run on it so far are listed in its record. The top
+holds 85,126 cells after synthesis against 18,000 planned, so the spine is 95.85 um wide (design review
+row S6).
 
 Sign-off's `equiv` and `rtl` checks cannot name the slices' scan inputs, which the top's chain stitching
 rewires, as inserted. Those two items stay open as faults of the command, and the top chain check and
@@ -53,7 +52,7 @@ its flush simulation stand in for them.
 | Coverage, lines and branches | 90% | top 98.0% and 97.0%, slice 99.7% and 99.3% | freeze |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 and 19 at each level | freeze |
 | Slice cells | about 24,000 | 23,058 after synthesis | r6 |
-| Top cells | about 18,000 (36,000 ceiling) | 85,126 after synthesis, open | top_t2 |
+| Top cells | about 18,000 (36,000 ceiling) | 85,126 after synthesis, open | top_t3 |
 | Slice utilization over the L | 53% | 56.4% routed, open | r6 |
 | Slice setup and hold, every mode, SS and FF, sign-off | no negative slack | +26.2 ps setup, +10.0 ps hold | r6 |
 | Slice slew, sign-off | 0.32 ns | 0.3151 ns worst | r6 |
@@ -62,13 +61,13 @@ its flush simulation stand in for them.
 | Slice IR drop at the workload's power | 0.6% a rail (locked share) | 0.25% on VDD, 0.31% on VSS | r6 |
 | Slice chains | 16, lengths within 2% | 16 of 248 or 249 flops, 0.40% apart | r6 |
 | Slice hold buffers | under 8% of cell area | 2.31% | r6 |
-| SLVT share | at most 35% of cells | slice 11.0%, top 9.9% | r5, top_t2 |
-| Top channels | at most 12 um | 11.3 to 11.7 um | top_t2 |
+| SLVT share | at most 35% of cells | slice 11.0%, top 10.1% | r6, top_t3 |
+| Top channels | at most 12 um | 11.3 to 11.7 um | top_t3 |
 | Top setup and hold, func mode, sign-off | no negative slack | -81.8 ps setup at SS, -64.6 ps hold at FF, open | top_t2 |
 | Top chains | 8, lengths within 2%, lockup latches at phase crossings | 8 of 6,803 or 6,804 flops, 24 latches | top_c1 |
-| Top clock lines | balanced in func mode | 34.8 ps apart at SS, 23.6 ps at FF | top_t2 |
-| Top hold buffers | under 8% of cell area | 8.83% in 15,190 buffers, open | top_t2 |
-| Top global-route overflow | none | 0 at placement, 1,995 after the tree | top_t2 |
+| Top clock lines | balanced in func mode | 64.0 ps apart at SS, 36.6 ps at FF | top_t3 |
+| Top hold buffers | under 8% of cell area | 9.27% in 16,029 buffers, open | top_t3 |
+| Top global-route overflow | none | 0 at placement and after the tree | top_t3 |
 | Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 12.1% on VDD, 6.9% on VSS, open | top_t2 |
 | Top router markers and LVS | none | 16 shorts on one net, a VDD to VSS short in LVS, open | top_t2 |
 | Top flat timing, func mode | no negative slack | -654.6 ps setup at SS, -608.1 ps hold at SS, open | top_t2 |
