@@ -277,6 +277,15 @@ detailed routing. Their DRC count is the router's own markers, and their cell ar
      - 16 (one net)
      - 17,548
      - 109,861
+   * - top_t3
+     - top on r6's views with dense M8 and M9, local ties and the APB test clock balanced, routed, streamed
+     - -80.0
+     - -3,600
+     - -61.1
+     - 0 at placement and after the tree
+     - 0
+     - 17,635
+     - 110,720
 
 Records
 -------
@@ -309,6 +318,7 @@ Records
 - r5: the row-end straps moved into the row, with its sign-off run.
 - top_t2: the top with a wider spine, routed and streamed for the first time, with its sign-off runs.
 - r6: slew repair on the slice ECO's new nets, the first slice run to sign off.
+- top_t3: the top on run r6's views, routed clean, with its sign-off checks in groups.
 
 Runs p1 to p3 used the RTL of run s1. Runs p4 to p6 each took the RTL as it stood when they started,
 which changed between them, with the flow unchanged but for labels and reports.

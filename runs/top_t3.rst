@@ -130,3 +130,31 @@ Flat timing, func mode, from ``make flat-timing`` (2 threads):
 
 Flat timing still fails in func mode, on the same path into a scan output as in top_t2, and the hold
 misses were not traced in this run.
+
+Sign-off
+--------
+
+No full ``signoff run`` was made on top_t3. Its checks ran in groups, each with ``--only`` and a folder of its
+own, on ``final.odb`` and ``final.gds`` with run r6's slice views and report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants, structure, grid, placement, crossings, gatesim, power
+     - pass (power 407.9 mW)
+   * - size
+     - open, as in top_t2
+   * - equiv, rtl
+     - tried again, and the 128 rewired slice ``scan_in`` pins still count as differing macro inputs. Every
+       other point is proved.
+   * - ir
+     - VDD 2.94% (20.6 mV at ``u_slice7``) against 1.8%, where top_t2 had 12.1%
+   * - slack, corners, parasitics, electrical, lvs, routing, macros, VSS drop
+     - running when this record was written, not ended
+   * - drc, clocks, sdc, constrained, exceptions, levels, goals, faults, the shift workload's power and IR
+     - not run on top_t3
+
+Over the top's own cells the VDD drop averages 0.7 to 7.7 mV in 50 um tiles, where top_t2 had 26 to 85 mV.
+Each slice's own power node reads 16 to 21 mV, which sets the worst figure. That was not traced.

@@ -63,16 +63,16 @@ its flush simulation stand in for them.
 | Slice hold buffers | under 8% of cell area | 2.31% | r6 |
 | SLVT share | at most 35% of cells | slice 11.0%, top 10.1% | r6, top_t3 |
 | Top channels | at most 12 um | 11.3 to 11.7 um | top_t3 |
-| Top setup and hold, func mode, sign-off | no negative slack | -81.8 ps setup at SS, -64.6 ps hold at FF, open | top_t2 |
+| Top setup and hold, func mode | no negative slack | -80.0 ps setup at SS, -61.1 ps hold at FF (flow, extracted), open | top_t3 |
 | Top chains | 8, lengths within 2%, lockup latches at phase crossings | 8 of 6,803 or 6,804 flops, 24 latches | top_c1 |
 | Top clock lines | balanced in func mode | 64.0 ps apart at SS, 36.6 ps at FF | top_t3 |
 | Top hold buffers | under 8% of cell area | 9.27% in 16,029 buffers, open | top_t3 |
 | Top global-route overflow | none | 0 at placement and after the tree | top_t3 |
-| Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 12.1% on VDD, 6.9% on VSS, open | top_t2 |
-| Top router markers and LVS | none | 16 shorts on one net, a VDD to VSS short in LVS, open | top_t2 |
-| Top flat timing, func mode | no negative slack | -654.6 ps setup at SS, -608.1 ps hold at SS, open | top_t2 |
+| Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 2.94% on VDD (top_t2 12.1%), VSS not ended, open | top_t3 |
+| Top router markers and LVS | none | 0 markers, LVS not run to its end, open | top_t3 |
+| Top flat timing, func mode | no negative slack | -824.6 ps setup at SS, -676.0 ps hold at SS, open | top_t3 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | r6 |
-| Top sign-off | SIGNOFF PASS | not signed off, see runs/top_t2.rst | top_t2 |
+| Top sign-off | SIGNOFF PASS | not signed off, no full run yet, see runs/top_t3.rst | top_t3 |
 
 Figures at the macros rest on their typical-only Liberty and are estimates. Run records are in
 [runs/](runs/README.rst).
