@@ -156,5 +156,19 @@ own, on ``final.odb`` and ``final.gds`` with run r6's slice views and report:
    * - drc, clocks, sdc, constrained, exceptions, levels, goals, faults, the shift workload's power and IR
      - not run on top_t3
 
+The slack check had not ended, but its sessions for func and shift mode at SS, TT and FF, and capture mode at
+FF, had written their reports. The worst paths in them:
+
+.. code-block:: text
+
+   func SS setup  -0.0799  u_slice7 -> scan_out[4]
+   func SS setup  -0.0585  pipe_rsp_ready[3] -> u_rsp_xbar.g_port[3].u_stage.u_output_gate.u_cell
+   func FF hold   -0.0613  tbl_rsp_data[12] -> u_walk_engine.response_data[12]$_DFF_P_
+   shift SS hold  -0.1037  u_apb_regs.request_data[23]$_DFF_P_ -> u_apb_regs.response_data[27]$_SDFF_PN0_
+   shift FF hold  -0.0950
+   capture FF hold -0.0950
+
+Shift hold moved from the APB inputs at -1.06 ns in top_t2 to a path between APB registers at -103.7 ps.
+
 Over the top's own cells the VDD drop averages 0.7 to 7.7 mV in 50 um tiles, where top_t2 had 26 to 85 mV.
 Each slice's own power node reads 16 to 21 mV, which sets the worst figure. That was not traced.

@@ -63,7 +63,7 @@ its flush simulation stand in for them.
 | Slice hold buffers | under 8% of cell area | 2.31% | r6 |
 | SLVT share | at most 35% of cells | slice 11.0%, top 10.1% | r6, top_t3 |
 | Top channels | at most 12 um | 11.3 to 11.7 um | top_t3 |
-| Top setup and hold, func mode | no negative slack | -80.0 ps setup at SS, -61.1 ps hold at FF (flow, extracted), open | top_t3 |
+| Top setup and hold, sign-off reports | no negative slack | func -79.9 ps setup at SS, -61.3 ps hold at FF, shift -103.7 ps hold at SS, open | top_t3 |
 | Top chains | 8, lengths within 2%, lockup latches at phase crossings | 8 of 6,803 or 6,804 flops, 24 latches | top_c1 |
 | Top clock lines | balanced in func mode | 64.0 ps apart at SS, 36.6 ps at FF | top_t3 |
 | Top hold buffers | under 8% of cell area | 9.27% in 16,029 buffers, open | top_t3 |
