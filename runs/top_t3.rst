@@ -150,8 +150,8 @@ own, on ``final.odb`` and ``final.gds`` with run r6's slice views and report:
      - tried again, and the 128 rewired slice ``scan_in`` pins still count as differing macro inputs. Every
        other point is proved.
    * - ir
-     - VDD 2.94% (20.6 mV at ``u_slice7``) against 1.8%, where top_t2 had 12.1%
-   * - slack, corners, parasitics, electrical, lvs, routing, macros, VSS drop
+     - VDD 2.94% (20.6 mV at ``u_slice7``) and VSS 2.88% (20.2 mV at ``u_slice1``) against 1.8%, where top_t2 had 12.1% and 6.9%
+   * - slack, corners, parasitics, electrical, lvs, routing, macros
      - running when this record was written, not ended
    * - drc, clocks, sdc, constrained, exceptions, levels, goals, faults, the shift workload's power and IR
      - not run on top_t3

@@ -68,7 +68,7 @@ its flush simulation stand in for them.
 | Top clock lines | balanced in func mode | 64.0 ps apart at SS, 36.6 ps at FF | top_t3 |
 | Top hold buffers | under 8% of cell area | 9.27% in 16,029 buffers, open | top_t3 |
 | Top global-route overflow | none | 0 at placement and after the tree | top_t3 |
-| Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 2.94% on VDD (top_t2 12.1%), VSS not ended, open | top_t3 |
+| Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 2.94% on VDD, 2.88% on VSS (top_t2 12.1%, 6.9%), open | top_t3 |
 | Top router markers and LVS | none | 0 markers, LVS not run to its end, open | top_t3 |
 | Top flat timing, func mode | no negative slack | -824.6 ps setup at SS, -676.0 ps hold at SS, open | top_t3 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | r6 |
