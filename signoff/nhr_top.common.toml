@@ -51,10 +51,10 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "nhr_slice/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+reason = "scan chains are stitched after placement, through the slices' scan inputs, which only scan_en high reads; scan_out is tied low in the RTL"
 
 # Lockup latches of the top's scan chains, one at each crossing into a later phase
 [[allow]]

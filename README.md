@@ -39,9 +39,9 @@ not had a full sign-off run on top_t3. The checks run on it so far are listed in
 holds 85,126 cells after synthesis against 18,000 planned, so the spine is 95.85 um wide (design review
 row S6).
 
-Sign-off's `equiv` and `rtl` checks cannot name the slices' scan inputs, which the top's chain stitching
-rewires, as inserted. Those two items stay open as faults of the command, and the top chain check and
-its flush simulation stand in for them.
+Sign-off's `equiv` and `rtl` checks hold the slices' scan inputs at 0, as they do `scan_en`, since the top's
+chain stitching rewires those pins and only a slice's scan enable reads them. With that both checks pass on
+run top_t3.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
