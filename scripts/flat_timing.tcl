@@ -166,6 +166,15 @@ if {$held} {
 }
 puts "flat_timing: $held clock gates held open by case analysis"
 
+# Read the constraints again, now that the clock passes the open gates
+# On the first reading the port budgets counted from the mean over the phase ring's flops alone, the only
+# registers ahead of the gates, 700 ps before the rest (top_t3).
+if {$held} {
+    puts "flat_timing: reading $sdc again"
+    quietly "reading $sdc" {read_sdc $sdc}
+    set_propagated_clock [all_clocks]
+}
+
 # Derate the memories inside the slices as the slice's constraints do
 # The top's constraints name no memory, because none stands at the top.
 if {$design eq "nhr_top"} {
