@@ -610,7 +610,8 @@ been placed with that abstract.
    * - Pins
      - 528 west, 528 east, 165 north and 103 south
    * - Bumps
-     - 105 VDD and 84 VSS on the M9 straps, each rail on a 50 um pitch, the two rails 25 um apart
+     - 105 VDD and 84 VSS on the M9 straps, each rail on a 50 um pitch, the two rails 25 um apart. Each bump is
+       a 16 um pad that feeds the M9 straps of its rail beneath it, three of them.
 
 Layers
 ~~~~~~
