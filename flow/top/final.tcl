@@ -6,7 +6,7 @@ source [file dirname [info script]]/../common/corners.tcl
 source $::env(DESIGN_DIR)/layout_settings.tcl
 source $::env(DESIGN_DIR)/clock_lines.tcl
 
-read_db $build/5_route.odb
+read_db $build/5_1_eco.odb
 read_kit_corners
 read_liberty -corner SS $::env(SLICE_LIB)
 read_liberty -corner FF $::env(SLICE_FAST_LIB)
