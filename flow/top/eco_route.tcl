@@ -42,6 +42,33 @@ foreach net [dict values $touched] {
 }
 puts "eco route: [dict size $touched] nets routed again"
 
+# Free the pins that stopped earlier attempts
+# The router can stop with DRT-1231 on a pin of an untouched net that has no access point beside the new wiring.
+# The make recipe notes each such pin from the log and starts this stage again, and then every net of that
+# pin's instance loses its wires too.
+set known_pins $build/eco_route_pins.txt
+set pins {}
+if {[file exists $known_pins]} {
+    set file [open $known_pins]
+    set pins [split [string trim [read $file]] \n]
+    close $file
+}
+foreach name $pins {
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$inst eq "NULL"} {
+        fail "eco route: no instance for pin $name"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+puts "eco route: nets of [llength $pins] pins that had no access point routed again"
+
 # Route the changed nets in detail
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 set violations 0
