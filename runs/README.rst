@@ -286,6 +286,15 @@ detailed routing. Their DRC count is the router's own markers, and their cell ar
      - 0
      - 17,635
      - 110,720
+   * - top_t4
+     - top_t3's routed top through the timing ECO, detailed routing stopped by DRT-1231
+     - -75.1 (flow, before routing)
+     - -288
+     - -61.1
+     - 0
+     - not ended
+     - not kept
+     - not kept
 
 Records
 -------
@@ -318,7 +327,8 @@ Records
 - r5: the row-end straps moved into the row, with its sign-off run.
 - top_t2: the top with a wider spine, routed and streamed for the first time, with its sign-off runs.
 - r6: slew repair on the slice ECO's new nets, the first slice run to sign off.
-- top_t3: the top on run r6's views, routed clean, with its sign-off checks in groups.
+- top_t3: the top on run r6's views, routed clean, with its sign-off checks in groups and its full sign-off run.
+- top_t4: the timing ECO on top_t3's routed database, stopped in detailed routing.
 
 Runs p1 to p3 used the RTL of run s1. Runs p4 to p6 each took the RTL as it stood when they started,
 which changed between them, with the flow unchanged but for labels and reports.

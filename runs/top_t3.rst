@@ -151,9 +151,15 @@ own, on ``final.odb`` and ``final.gds`` with run r6's slice views and report:
        other point is proved.
    * - ir
      - VDD 2.94% (20.6 mV at ``u_slice7``) and VSS 2.88% (20.2 mV at ``u_slice1``) against 1.8%, where top_t2 had 12.1% and 6.9%
-   * - slack, corners, parasitics, electrical, lvs, routing, macros
-     - running when this record was written, not ended
-   * - drc, clocks, sdc, constrained, exceptions, levels, goals, faults, the shift workload's power and IR
+   * - corners, parasitics, macros
+     - pass
+   * - slack
+     - open, worst paths below
+   * - electrical
+     - open, 57 pins over the 0.32 ns slew limit at SS (worst ``_079551_/Y`` 0.4367 ns) and 8 at FF (0.3229 ns)
+   * - lvs, routing, sdc, constrained, exceptions, clocks, levels, goals, faults
+     - started, and stopped before they ended to leave memory to the ECO of run top_t4
+   * - drc, the shift workload's power and IR
      - not run on top_t3
 
 The slack check had not ended, but its sessions for func and shift mode at SS, TT and FF, and capture mode at
@@ -172,3 +178,50 @@ Shift hold moved from the APB inputs at -1.06 ns in top_t2 to a path between APB
 
 Over the top's own cells the VDD drop averages 0.7 to 7.7 mV in 50 um tiles, where top_t2 had 26 to 85 mV.
 Each slice's own power node reads 16 to 21 mV, which sets the worst figure. That was not traced.
+
+Checks run again on top_t3
+--------------------------
+
+These ran on top_t3's ``final.odb`` after the record above, each with ``--only`` and its own folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Change
+     - Result
+   * - equiv, rtl
+     - ``[[inserted]]`` holds the slices' ``scan_in`` pins at 0 beside ``scan_en``, since only a slice's scan
+       enable reads them
+     - pass, every point proved (95 s and 166 s)
+   * - ir
+     - each bump feeds the three M9 straps of its rail under a 16 um pad, at three points each (945 VDD and
+       756 VSS points), written by ``flow/top/bump_pads.py``
+     - open, VDD 2.33% (16.3 mV at ``u_slice3``) and VSS 2.40% (16.8 mV at ``u_slice5``)
+
+In the IR run's voltage file the worst node of every other instance is 3.6 mV on VDD
+(``u_walk_engine``, 0.52%) and 5.4 mV on VSS (0.77%). The eight slice nodes read 11.8 to 16.3 mV on VDD.
+
+Flat timing was run again in every mode after a fix to ``scripts/flat_timing.tcl``. Its port budgets had
+counted from the phase ring's flops, the only registers ahead of the clock gates when the constraints are
+first read. The script now reads them again once the gates are open:
+
+.. code-block:: text
+
+   nhr_top func SS: setup WNS -174.9 ps, TNS -19465.9 ps; hold WNS -64.1 ps, TNS -3123.1 ps
+   nhr_top func FF: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS -73.0 ps, TNS -4633.9 ps
+   nhr_top shift SS: setup WNS 246.4 ps, TNS 0.0 ps; hold WNS -103.7 ps, TNS -4650.4 ps
+   nhr_top shift FF: setup WNS 608.2 ps, TNS 0.0 ps; hold WNS -95.0 ps, TNS -5851.9 ps
+   nhr_top capture SS: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS -109.8 ps, TNS -6900.8 ps
+   nhr_top capture FF: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS -95.0 ps, TNS -7936.5 ps
+   worst setup path across a slice boundary: -174.9 ps  u_req_xbar.g_slice[7].u_queue.read_select[0]$_SDFFE_PN1P_/QN -> u_slice7/u_lookup_pipe.stage1_set_high[4]$_SDFF_PP0_/D
+   clock arrival  nhr_top     22522    492.6   1181.8   1244.5         +0.0
+   clock arrival  u_slice0     3979   1043.9   1091.3   1131.6        -90.5
+   clock arrival  u_slice5     3979   1101.1   1148.4   1188.6        -33.5
+
+On that path the top's net into slice 7 reaches a hold buffer inside the slice, ahead of the slice's input
+buffer, with 392.7 ps of slew, and the buffer takes 224.3 ps. The slices' registers are clocked 33.5 to
+90.5 ps before the top's on average at SS. The worst hold paths lie in the top alone: ``tbl_rsp_data`` into
+the walk engine in func mode (-73.0 ps at FF), and ``apb_pwdata`` into the APB request registers in capture
+mode (-109.8 ps at SS).
+

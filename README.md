@@ -68,9 +68,9 @@ run top_t3.
 | Top clock lines | balanced in func mode | 64.0 ps apart at SS, 36.6 ps at FF | top_t3 |
 | Top hold buffers | under 8% of cell area | 9.27% in 16,029 buffers, open | top_t3 |
 | Top global-route overflow | none | 0 at placement and after the tree | top_t3 |
-| Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 2.94% on VDD, 2.88% on VSS (top_t2 12.1%, 6.9%), open | top_t3 |
+| Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 2.33% on VDD, 2.40% on VSS at the slices' own nodes, open | top_t3 |
 | Top router markers and LVS | none | 0 markers, LVS not run to its end, open | top_t3 |
-| Top flat timing, func mode | no negative slack | -824.6 ps setup at SS, -676.0 ps hold at SS, open | top_t3 |
+| Top flat timing, every mode | no negative slack | func -174.9 ps setup at SS and -73.0 ps hold at FF, shift -103.7 ps hold, capture -109.8 ps hold, open | top_t3 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | r6 |
 | Top sign-off | SIGNOFF PASS | not signed off, no full run yet, see runs/top_t3.rst | top_t3 |
 
@@ -98,7 +98,8 @@ protocol models (`make model` installs it with apt).
 | `make abstract-slice` | the slice's LEF and one Liberty view a corner, for the top |
 | `make place-top` | the top from synthesis to placement |
 | `make scan-top` | the top's scan chains through the slices, with lockup latches |
-| `make gds-top` | the top through clock tree, routing, fill, extraction and GDS |
+| `make eco-top` | the timing ECO on the routed top, in func mode at both corners and in shift mode one corner a session |
+| `make gds-top` | the top through clock tree, routing, the timing ECO, fill, extraction and GDS |
 | `make bumps-top` | the top's bumps as sign-off's power sources, committed as `signoff/nhr_top.bumps.toml` |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on every configuration and every project check (hours, outside CI) |
 | `make flat-timing` | flat timing of the top with each slice copy's netlist and SPEF |
