@@ -225,3 +225,35 @@ buffer, with 392.7 ps of slew, and the buffer takes 224.3 ps. The slices' regist
 the walk engine in func mode (-73.0 ps at FF), and ``apb_pwdata`` into the APB request registers in capture
 mode (-109.8 ps at SS).
 
+Full sign-off run
+-----------------
+
+``signoff run signoff/nhr_top.toml -j 5`` was then started on top_t3's databases with every check, the
+pending rows for lvs and routing taken out beforehand. These checks had ended when this record was written:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   OPEN  size         1 of 2 items passed, 68 s
+   PASS  design       14 of 14 items passed, 120 s
+   PASS  bench        16 of 16 items passed, 129 s
+   PASS  structure    7 of 7 items passed, 129 s
+   PASS  equiv        6 of 6 items passed, 197 s
+   PASS  coverage     3 of 3 items passed, 201 s
+   PASS  rtl          6 of 6 items passed, 867 s
+   PASS  gatesim      24 of 24 items passed, 987 s
+   PASS  mutants      2 of 2 items passed, 2686 s
+   PASS  lvs          7 of 7 items passed, 2797 s
+   PASS  parasitics   3 of 3 items passed, 5301 s
+   OPEN  electrical   13 of 19 items passed, 5301 s
+   OPEN  slack        32 of 45 items passed, 5308 s
+   PASS  corners      14 of 14 items passed, 5308 s
+   PASS  crossings    9 of 9 items passed, 5382 s
+   PASS  power        4 of 4 items passed, 8426 s
+
+Slack and electrical give the figures of the earlier grouped runs: -79.9 ps of setup into ``scan_out[4]``,
+-61.3 ps of hold at FF, -103.7 ps of hold at SS in shift and capture mode, and 57 pins over the slew limit at
+SS. LVS traced every pin and port of the GDS to its net with no short, where top_t2 had one.
+Grid, placement, macros, routing, ir, drc, clocks, sdc, constrained, exceptions, levels, goals, faults and
+record had not ended, so the run has no verdict here.
+

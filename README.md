@@ -32,12 +32,18 @@ project's checks. Its utilization after the ECO is 56.4% against 53%, which stay
 
 The top of run top_t3 is built on run r6's slice views and is routed, filled, extracted and streamed
 ([runs/top_t3.rst](runs/top_t3.rst)). Global routing ended with no overflow and detailed routing with no
-violations. The flow's extracted timing is -80.0 ps of setup at SS and -61.1 ps of hold at FF. Its upper
-power grid was made denser, every tied pin has its own tie cell, and the APB clock mux's test input is
-balanced against the top's registers, each answering a failure of run top_t2's sign-off run. The top has
-not had a full sign-off run on top_t3. The checks run on it so far are listed in its record. The top
+violations. The flow's extracted timing is -80.0 ps of setup at SS and -61.1 ps of hold at FF. A full
+`signoff run` on it was started with every check. The checks that had ended when this was written are in
+its record, and the top is not signed off. Lock, design, bench, coverage, mutants, gatesim, structure,
+equiv, rtl, lvs, crossings, parasitics and corners pass there. Size, slack and electrical are open. The top
 holds 85,126 cells after synthesis against 18,000 planned, so the spine is 95.85 um wide (design review
 row S6).
+
+A timing ECO on the routed top (`make eco-top`, [runs/top_t4.rst](runs/top_t4.rst)) now stands in the
+flow between routing and fill. On top_t3's database its repairs met the shift mode's hold, which no earlier
+stage timed, and took setup at SS from -80.0 to -75.1 ps. Its detailed routing stopped three times on pins
+left without access and has not yet ended, so no figure in the table comes from it. The figures of top_t3
+came from the flow before the ECO stage, at commit 88b2bc1.
 
 Sign-off's `equiv` and `rtl` checks hold the slices' scan inputs at 0, as they do `scan_en`, since the top's
 chain stitching rewires those pins and only a slice's scan enable reads them. With that both checks pass on
@@ -63,16 +69,17 @@ run top_t3.
 | Slice hold buffers | under 8% of cell area | 2.31% | r6 |
 | SLVT share | at most 35% of cells | slice 11.0%, top 10.1% | r6, top_t3 |
 | Top channels | at most 12 um | 11.3 to 11.7 um | top_t3 |
-| Top setup and hold, sign-off reports | no negative slack | func -79.9 ps setup at SS, -61.3 ps hold at FF, shift -103.7 ps hold at SS, open | top_t3 |
+| Top setup and hold, sign-off | no negative slack | func -79.9 ps setup at SS, -61.3 ps hold at FF, shift and capture -103.7 ps hold at SS, open | top_t3 |
+| Top slew, sign-off | 0.32 ns | 0.4367 ns worst, 57 pins over at SS, open | top_t3 |
 | Top chains | 8, lengths within 2%, lockup latches at phase crossings | 8 of 6,803 or 6,804 flops, 24 latches | top_c1 |
 | Top clock lines | balanced in func mode | 64.0 ps apart at SS, 36.6 ps at FF | top_t3 |
 | Top hold buffers | under 8% of cell area | 9.27% in 16,029 buffers, open | top_t3 |
 | Top global-route overflow | none | 0 at placement and after the tree | top_t3 |
 | Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 2.33% on VDD, 2.40% on VSS at the slices' own nodes, open | top_t3 |
-| Top router markers and LVS | none | 0 markers, LVS not run to its end, open | top_t3 |
+| Top router markers and LVS | none | 0 router markers, LVS passes | top_t3 |
 | Top flat timing, every mode | no negative slack | func -174.9 ps setup at SS and -73.0 ps hold at FF, shift -103.7 ps hold, capture -109.8 ps hold, open | top_t3 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | r6 |
-| Top sign-off | SIGNOFF PASS | not signed off, no full run yet, see runs/top_t3.rst | top_t3 |
+| Top sign-off | SIGNOFF PASS | not signed off, see runs/top_t3.rst | top_t3 |
 
 Figures at the macros rest on their typical-only Liberty and are estimates. Run records are in
 [runs/](runs/README.rst).
