@@ -250,10 +250,23 @@ pending rows for lvs and routing taken out beforehand. These checks had ended wh
    PASS  corners      14 of 14 items passed, 5308 s
    PASS  crossings    9 of 9 items passed, 5382 s
    PASS  power        4 of 4 items passed, 8426 s
+   PASS  drc          3 of 3 items passed, 9511 s
 
 Slack and electrical give the figures of the earlier grouped runs: -79.9 ps of setup into ``scan_out[4]``,
 -61.3 ps of hold at FF, -103.7 ps of hold at SS in shift and capture mode, and 57 pins over the slew limit at
-SS. LVS traced every pin and port of the GDS to its net with no short, where top_t2 had one.
-Grid, placement, macros, routing, ir, drc, clocks, sdc, constrained, exceptions, levels, goals, faults and
-record had not ended, so the run has no verdict here.
+SS. LVS traced every pin and port of the GDS to its net with no short, where top_t2 had one. DRC ran the
+kit's deck on 518 of the die's 2,590 windows and found no marker beyond the 16 rules that stock blocks
+break too (458,939 markers in those). Grid, placement, macros, routing, ir, clocks, sdc, constrained,
+exceptions, levels, goals, faults and record had not ended, so the run has no verdict here.
+
+The shift workload's run (``signoff run signoff/nhr_top_shift.toml --only power,ir``), with each slice copy
+at 1.66 mW, passes:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 965 s
+   PASS  ir           2 of 2 items passed, 2672 s
+   figures: power_mw=14.109 ir_drop_pct=0.3397 ir_drop_mv=2.378
+
+Before the slices were given that figure the same run counted them with no power, 0.83 mW for the top.
 

@@ -35,7 +35,8 @@ The top of run top_t3 is built on run r6's slice views and is routed, filled, ex
 violations. The flow's extracted timing is -80.0 ps of setup at SS and -61.1 ps of hold at FF. A full
 `signoff run` on it was started with every check. The checks that had ended when this was written are in
 its record, and the top is not signed off. Lock, design, bench, coverage, mutants, gatesim, structure,
-equiv, rtl, lvs, crossings, parasitics and corners pass there. Size, slack and electrical are open. The top
+equiv, rtl, lvs, drc, crossings, parasitics, corners and power pass there. Size, slack and electrical are
+open. The shift workload's power (14.1 mW) and IR drop (0.34%) pass. The top
 holds 85,126 cells after synthesis against 18,000 planned, so the spine is 95.85 um wide (design review
 row S6).
 
@@ -76,7 +77,8 @@ run top_t3.
 | Top hold buffers | under 8% of cell area | 9.27% in 16,029 buffers, open | top_t3 |
 | Top global-route overflow | none | 0 at placement and after the tree | top_t3 |
 | Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 2.33% on VDD, 2.40% on VSS at the slices' own nodes, open | top_t3 |
-| Top router markers and LVS | none | 0 router markers, LVS passes | top_t3 |
+| Top router markers, DRC and LVS | none | 0 router markers, DRC and LVS pass | top_t3 |
+| Top shift power and IR drop | 1.8% a rail | 14.1 mW, 0.34% | top_t3 |
 | Top flat timing, every mode | no negative slack | func -174.9 ps setup at SS and -73.0 ps hold at FF, shift -103.7 ps hold, capture -109.8 ps hold, open | top_t3 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | r6 |
 | Top sign-off | SIGNOFF PASS | not signed off, see runs/top_t3.rst | top_t3 |
