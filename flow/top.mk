@@ -177,33 +177,26 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 	$(TOP_LAYOUT_ENV) $(call TOP_TIME,route) $(TOP_OPENROAD) -log $(TOP)/route.log flow/top/route.tcl
 
 # Timing ECO on the routed top, with its extracted parasitics
-# The functional repair runs at both corners, the shift mode's hold repair one corner a session, and the
-# changed nets are routed again at the end. Detailed routing starts again for each pin that it finds without
-# an access point, up to eight times.
-TOP_ECO_SCRIPTS := flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_shift.tcl flow/top/eco_route.tcl flow/top/eco_steps.tcl
+# The functional repair runs at both corners, and the shift mode's hold repair one corner a session.
+TOP_ECO_SCRIPTS := flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_shift.tcl flow/top/eco_steps.tcl
 $(TOP)/eco.stamp: FORCE | $(TOP)/5_route.odb
 	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_SLICE_VIEWS) $(TOP_ECO_SCRIPTS) $(TOP_SDC) constraints/nhr_top/shift.sdc \
 		$(TOP_LAYOUT_SETTINGS) --value TOP_CORES=$(TOP_CORES)
 
-$(TOP)/5_1_eco.odb: $(TOP)/eco.stamp
-	rm -f $(TOP)/eco_route_pins.txt && touch $(TOP)/eco_route_pins.txt
+$(TOP)/5_1_shift.odb: $(TOP)/eco.stamp
 	$(TOP_LAYOUT_ENV) $(call TOP_TIME,extract) $(TOP_OPENROAD) -log $(TOP)/extract.log flow/top/extract.tcl
 	$(TOP_LAYOUT_ENV) $(call TOP_TIME,eco) $(TOP_OPENROAD) -log $(TOP)/eco.log flow/top/eco.tcl
 	$(TOP_LAYOUT_ENV) ECO_CORNER=SS ECO_INPUT=5_1_func.odb ECO_OUTPUT=5_1_shift_SS.odb $(call TOP_TIME,eco_shift_SS) \
 		$(TOP_OPENROAD) -log $(TOP)/eco_shift_SS.log flow/top/eco_shift.tcl
 	$(TOP_LAYOUT_ENV) ECO_CORNER=FF ECO_INPUT=5_1_shift_SS.odb ECO_OUTPUT=5_1_shift.odb $(call TOP_TIME,eco_shift_FF) \
 		$(TOP_OPENROAD) -log $(TOP)/eco_shift_FF.log flow/top/eco_shift.tcl
-	@for attempt in 1 2 3 4 5 6 7 8; do \
-		if $(TOP_LAYOUT_ENV) $(call TOP_TIME,eco_route) $(TOP_OPENROAD) -log $(TOP)/eco_route.log flow/top/eco_route.tcl; then \
-			exit 0; \
-		fi; \
-		pin=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(TOP)/eco_route.log | tail -1 | cut -d' ' -f3); \
-		if [ -z "$$pin" ] || grep -qxF "$$pin" $(TOP)/eco_route_pins.txt; then \
-			echo "eco-top: detailed routing stopped"; exit 1; \
-		fi; \
-		echo "$$pin" >> $(TOP)/eco_route_pins.txt; \
-		echo "eco-top: $$pin had no access point, routing again"; \
-	done; exit 1
+
+# Route of the ECO, every net again from new global routes
+$(TOP)/eco_route.stamp: FORCE | $(TOP)/5_1_shift.odb
+	@$(STAMP) $@ $(TOP)/5_1_shift.odb flow/top/eco_route.tcl $(TOP_LAYOUT_SETTINGS) --value TOP_CORES=$(TOP_CORES)
+
+$(TOP)/5_1_eco.odb: $(TOP)/eco_route.stamp
+	$(TOP_LAYOUT_ENV) $(call TOP_TIME,eco_route) $(TOP_OPENROAD) -log $(TOP)/eco_route.log flow/top/eco_route.tcl
 
 # Fill, parasitics and final reports
 $(TOP)/final.stamp: FORCE | $(TOP)/5_1_eco.odb

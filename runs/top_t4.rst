@@ -90,6 +90,48 @@ or later:
    [ERROR DRT-1231] Pin u_req_xbar.g_slice\[2\].u_queue.entry\[347\]$_DFF_P_/SI does not have access point
 
 None of the three flops moved, and none of their nets has a changed cell. The third try had come down to
-207 markers after its second round when it stopped. The recipe now starts the routing again on each such
-pin, with every net of that pin's instance freed. A fourth try, at 6 threads beside the full sign-off run of
-top_t3, was stopped in its first round to leave that run the memory.
+207 markers after its second round when it stopped. A fourth try, with every net of those three pins'
+instances freed, at 6 threads beside the full sign-off run of top_t3, was stopped in its first round to leave
+that run the memory.
+
+Why the routing stopped
+-----------------------
+
+The router raises DRT-1231 when one of its routing windows holds a wire of a net that touches a pin, but none
+of that pin's access points. The three pins and their wires, read from ``5_1_shift.odb`` (coordinates in nm
+from the cell's origin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - M2 pin shape (x)
+     - Stored preferred access point
+     - Wire of the net on the pin
+   * - ``entry[58]/SE``
+     - 211 to 1229
+     - 225, 45 on M1
+     - a VIA23 and an M2 wire at 1183 to 1229
+   * - ``context_address[73]/D``
+     - 284 to 436
+     - 405, 117 on M1
+     - the end of an M2 wire, 13 nm into the shape at its left end
+   * - ``entry[347]/SI``
+     - 467 to 590
+     - 495, 117 on M2
+     - the end of an M2 wire, 23 nm into the shape at its right end
+
+In each case the wire reaches the pin at the far end of its M2 shape from the access point. A window whose
+edge falls between the two stops the run. Such a window can lie anywhere on the die, since every round sweeps
+the whole of it, so the stops are not near the ECO's cells (1.4 to 6.8 um away here).
+
+No quick filter finds these pins beforehand. A scan of all 388,000 routed cell pins found the wire touching
+within 50 nm of a pin shape's end on 291,413 of them, and covering no stored preferred access point on
+282,210. ``pin_access`` alone on the ECO database took 12.6 minutes at 4 threads and 1.9 GB, but OpenROAD's
+Tcl and Python interfaces don't return a pin's full set of access points for a comparison.
+
+A routing that keeps the untouched wires may therefore stop again on other pins. The ECO's routing session
+now takes up every signal and clock wire and routes the whole top again from its new global routes, so that
+every wire meets this session's access points. From the route stage's log of top_t3 that takes about two hours
+at 8 threads and 31 GB. The stage is also split in two, so that a change to the routing does not repeat the
+repairs: ``5_1_shift.odb`` holds the repaired database and ``5_1_eco.odb`` the routed one.

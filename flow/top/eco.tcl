@@ -21,13 +21,8 @@ set ::clock_tree_built 1
 read_sdc_checked $flow_sdc
 report_corner_slacks "eco, routed"
 
-# Keep the routed cells, whose nets the routing session compares against
+# Note the routed cells
 set before [note_cells]
-set file [open $build/eco_routed_cells.txt w]
-dict for {name cell} $before {
-    puts $file [list $name {*}$cell]
-}
-close $file
 
 # Repair slew, setup and hold on the routed parasitics
 hold_clock_tree 1
