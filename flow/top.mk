@@ -1,7 +1,7 @@
 # Top stages
 
 TOP ?= $(BUILD)/nhr_top
-TOP_CORES ?= 8
+TOP_CORES ?= 12
 TOP_ENV = DESIGN_DIR=flow/top BUILD_DIR=$(TOP) NUM_CORES=$(TOP_CORES)
 TOP_OPENROAD := openroad -no_splash -threads $(TOP_CORES) -exit
 TOP_OPENROAD_PYTHON := openroad -no_splash -threads $(TOP_CORES) -exit -no_init -python
@@ -160,13 +160,23 @@ final-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 
 # Clock tree and timing repair
+# Hold in the test modes is repaired after the functional repair, one mode and corner a session.
+TOP_TEST_REPAIRS := shift:SS shift:FF capture:SS capture:FF
 $(TOP)/cts.stamp: FORCE | $(TOP)/4_scan.odb
-	@$(STAMP) $@ $(TOP)/4_scan.odb $(TOP_SLICE_VIEWS) flow/top/cts.tcl flow/top/repair.tcl $(TOP_SDC) \
+	@$(STAMP) $@ $(TOP)/4_scan.odb $(TOP_SLICE_VIEWS) flow/top/cts.tcl flow/top/repair.tcl flow/top/repair_test.tcl \
+		flow/top/eco_steps.tcl $(TOP_SDC) constraints/nhr_top/shift.sdc constraints/nhr_top/capture.sdc \
 		$(TOP_LAYOUT_SETTINGS) --value TOP_CORES=$(TOP_CORES)
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(TOP_LAYOUT_ENV) $(call TOP_TIME,cts) $(TOP_OPENROAD) -log $(TOP)/cts.log flow/top/cts.tcl
 	$(TOP_LAYOUT_ENV) $(call TOP_TIME,repair) $(TOP_OPENROAD) -log $(TOP)/repair.log flow/top/repair.tcl
+	@input=4_2_repair.odb; for step in $(TOP_TEST_REPAIRS); do \
+		mode=$${step%:*}; corner=$${step#*:}; output=4_3_$${mode}_$${corner}.odb; \
+		$(TOP_LAYOUT_ENV) REPAIR_MODE=$$mode REPAIR_CORNER=$$corner REPAIR_INPUT=$$input REPAIR_OUTPUT=$$output \
+			/usr/bin/time -a -o $(TOP)/stage_times.txt -f "repair_$${mode}_$${corner} %e s" \
+			$(TOP_OPENROAD) -log $(TOP)/repair_$${mode}_$${corner}.log flow/top/repair_test.tcl || exit 1; \
+		input=$$output; \
+	done; cp $(TOP)/$$input $@
 
 # Routing
 $(TOP)/route.stamp: FORCE | $(TOP)/4_cts.odb
@@ -177,23 +187,26 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 	$(TOP_LAYOUT_ENV) $(call TOP_TIME,route) $(TOP_OPENROAD) -log $(TOP)/route.log flow/top/route.tcl
 
 # Timing ECO on the routed top, with its extracted parasitics
-# The functional repair runs at both corners, and the shift mode's hold repair one corner a session.
-TOP_ECO_SCRIPTS := flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_shift.tcl flow/top/eco_steps.tcl
+# The functional repair runs at both corners, and the test modes' hold repair one mode and corner a session.
+TOP_ECO_SCRIPTS := flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_test.tcl flow/top/eco_steps.tcl
 $(TOP)/eco.stamp: FORCE | $(TOP)/5_route.odb
 	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_SLICE_VIEWS) $(TOP_ECO_SCRIPTS) $(TOP_SDC) constraints/nhr_top/shift.sdc \
-		$(TOP_LAYOUT_SETTINGS) --value TOP_CORES=$(TOP_CORES)
+		constraints/nhr_top/capture.sdc $(TOP_LAYOUT_SETTINGS) --value TOP_CORES=$(TOP_CORES)
 
-$(TOP)/5_1_shift.odb: $(TOP)/eco.stamp
+$(TOP)/5_1_test.odb: $(TOP)/eco.stamp
 	$(TOP_LAYOUT_ENV) $(call TOP_TIME,extract) $(TOP_OPENROAD) -log $(TOP)/extract.log flow/top/extract.tcl
 	$(TOP_LAYOUT_ENV) $(call TOP_TIME,eco) $(TOP_OPENROAD) -log $(TOP)/eco.log flow/top/eco.tcl
-	$(TOP_LAYOUT_ENV) ECO_CORNER=SS ECO_INPUT=5_1_func.odb ECO_OUTPUT=5_1_shift_SS.odb $(call TOP_TIME,eco_shift_SS) \
-		$(TOP_OPENROAD) -log $(TOP)/eco_shift_SS.log flow/top/eco_shift.tcl
-	$(TOP_LAYOUT_ENV) ECO_CORNER=FF ECO_INPUT=5_1_shift_SS.odb ECO_OUTPUT=5_1_shift.odb $(call TOP_TIME,eco_shift_FF) \
-		$(TOP_OPENROAD) -log $(TOP)/eco_shift_FF.log flow/top/eco_shift.tcl
+	@input=5_1_func.odb; for step in $(TOP_TEST_REPAIRS); do \
+		mode=$${step%:*}; corner=$${step#*:}; output=5_1_$${mode}_$${corner}.odb; \
+		$(TOP_LAYOUT_ENV) ECO_MODE=$$mode ECO_CORNER=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$output \
+			/usr/bin/time -a -o $(TOP)/stage_times.txt -f "eco_$${mode}_$${corner} %e s" \
+			$(TOP_OPENROAD) -log $(TOP)/eco_$${mode}_$${corner}.log flow/top/eco_test.tcl || exit 1; \
+		input=$$output; \
+	done; cp $(TOP)/$$input $@
 
 # Route of the ECO, every net again from new global routes
-$(TOP)/eco_route.stamp: FORCE | $(TOP)/5_1_shift.odb
-	@$(STAMP) $@ $(TOP)/5_1_shift.odb flow/top/eco_route.tcl $(TOP_LAYOUT_SETTINGS) --value TOP_CORES=$(TOP_CORES)
+$(TOP)/eco_route.stamp: FORCE | $(TOP)/5_1_test.odb
+	@$(STAMP) $@ $(TOP)/5_1_test.odb flow/top/eco_route.tcl $(TOP_LAYOUT_SETTINGS) --value TOP_CORES=$(TOP_CORES)
 
 $(TOP)/5_1_eco.odb: $(TOP)/eco_route.stamp
 	$(TOP_LAYOUT_ENV) $(call TOP_TIME,eco_route) $(TOP_OPENROAD) -log $(TOP)/eco_route.log flow/top/eco_route.tcl

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/../common/load.tcl
 source $::env(DESIGN_DIR)/layout_settings.tcl
 
-read_db $build/5_1_shift.odb
+read_db $build/5_1_test.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 

@@ -61,4 +61,4 @@ if {[catch {tee -file $build/cts_timing.rpt -quiet {
     puts "report: worst paths not written: $message"
 }
 
-write_db $build/4_cts.odb
+write_db $build/4_2_repair.odb

@@ -1,4 +1,4 @@
-# Top hold ECO in shift mode, one corner a session
+# Top hold ECO in a test mode, one corner a session
 
 source [file dirname [info script]]/../common/load.tcl
 source [file dirname [info script]]/../common/checks.tcl
@@ -10,6 +10,7 @@ source $::env(DESIGN_DIR)/eco_steps.tcl
 # Load one corner only
 # With several corners in one session, a generated clock's latency mixes them, and the phase clocks of shift
 # mode are generated at the phase gates.
+set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
 read_db $build/$::env(ECO_INPUT)
 read_corner_views $corner
@@ -20,13 +21,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 read_spef -corner $corner $build/5_route.spef
 
-# Read sign-off's shift constraints
-# The flow's constraints keep pclk on the APB clock mux and drop hold between pclk and clk. In shift mode the
-# test clock reaches the APB flops through the mux, so their chain links to the core's flops are timed only here.
+# Read sign-off's constraints of the mode
+# The flow's constraints keep pclk on the APB clock mux and drop hold between pclk and clk. In the test modes the
+# tester's clock reaches the APB registers through the mux, so their links to the core's registers and their
+# inputs are timed only here and in the repair stage.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-read_sdc_checked constraints/nhr_top/shift.sdc
-report_corner_slacks "eco shift, before" $corner
+read_sdc_checked constraints/nhr_top/$mode.sdc
+report_corner_slacks "eco $mode, before" $corner
 
 # Repair hold with the kit's delay cells
 set before [note_cells]
@@ -35,11 +37,11 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -placement
 read_spef -corner $corner $build/5_route.spef
-mend_hold_misses "eco shift $corner" $hold_mend_cell $hold_margin $hold_mend_room
+mend_hold_misses "eco $mode $corner" $hold_mend_cell $hold_margin $hold_mend_room
 set_dont_use $hold_cells
 hold_clock_tree 0
-report_corner_slacks "eco shift, repaired" $corner
-report_changes "eco shift $corner" $before
+report_corner_slacks "eco $mode, repaired" $corner
+report_changes "eco $mode $corner" $before
 
 legalize_changes $before
 write_db $build/$::env(ECO_OUTPUT)

@@ -1,0 +1,45 @@
+# Top hold repair in a test mode, one corner a session
+
+source [file dirname [info script]]/../common/load.tcl
+source [file dirname [info script]]/../common/checks.tcl
+source [file dirname [info script]]/../common/corners.tcl
+source $::env(DESIGN_DIR)/layout_settings.tcl
+source $::env(DESIGN_DIR)/clock_lines.tcl
+source $::env(DESIGN_DIR)/eco_steps.tcl
+
+# Load one corner only
+# With several corners in one session, a generated clock's latency mixes them, and the phase clocks of shift
+# mode are generated at the phase gates.
+set mode $::env(REPAIR_MODE)
+set corner $::env(REPAIR_CORNER)
+read_db $build/$::env(REPAIR_INPUT)
+read_corner_views $corner
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Read sign-off's constraints of the mode
+# The flow's constraints keep pclk on the APB clock mux and drop hold between pclk and clk. In the test modes the
+# tester's clock reaches the APB registers through the mux, so their links to the core's registers and their
+# inputs are timed only here.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+read_sdc_checked constraints/nhr_top/$mode.sdc
+report_corner_slacks "repair $mode, before" $corner
+
+# Repair hold with the kit's delay cells
+set before [note_cells]
+hold_clock_tree 1
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $test_hold_margin
+estimate_parasitics -placement
+mend_hold_misses "repair $mode $corner" $hold_mend_cell $test_hold_margin $hold_mend_room
+set_dont_use $hold_cells
+hold_clock_tree 0
+report_corner_slacks "repair $mode, repaired" $corner
+report_changes "repair $mode $corner" $before
+
+# Legalize the new cells
+legalize_changes $before
+check_supply_pins
+write_db $build/$::env(REPAIR_OUTPUT)
