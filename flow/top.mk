@@ -164,8 +164,8 @@ gds-top: $(TOP)/final.gds
 TOP_TEST_REPAIRS := shift:SS shift:FF capture:SS capture:FF
 $(TOP)/cts.stamp: FORCE | $(TOP)/4_scan.odb
 	@$(STAMP) $@ $(TOP)/4_scan.odb $(TOP_SLICE_VIEWS) flow/top/cts.tcl flow/top/repair.tcl flow/top/repair_test.tcl \
-		flow/top/eco_steps.tcl $(TOP_SDC) constraints/nhr_top/shift.sdc constraints/nhr_top/capture.sdc \
-		$(TOP_LAYOUT_SETTINGS) --value TOP_CORES=$(TOP_CORES)
+		flow/top/eco_steps.tcl flow/top/test_views.tcl $(TOP_SDC) constraints/nhr_top/shift.sdc \
+		constraints/nhr_top/capture.sdc $(TOP_LAYOUT_SETTINGS) --value TOP_CORES=$(TOP_CORES)
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(TOP_LAYOUT_ENV) $(call TOP_TIME,cts) $(TOP_OPENROAD) -log $(TOP)/cts.log flow/top/cts.tcl
@@ -188,7 +188,8 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 
 # Timing ECO on the routed top, with its extracted parasitics
 # The functional repair runs at both corners, and the test modes' hold repair one mode and corner a session.
-TOP_ECO_SCRIPTS := flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_test.tcl flow/top/eco_steps.tcl
+TOP_ECO_SCRIPTS := flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_test.tcl flow/top/eco_steps.tcl \
+	flow/top/test_views.tcl
 $(TOP)/eco.stamp: FORCE | $(TOP)/5_route.odb
 	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_SLICE_VIEWS) $(TOP_ECO_SCRIPTS) $(TOP_SDC) constraints/nhr_top/shift.sdc \
 		constraints/nhr_top/capture.sdc $(TOP_LAYOUT_SETTINGS) --value TOP_CORES=$(TOP_CORES)

@@ -6,6 +6,7 @@ source [file dirname [info script]]/../common/corners.tcl
 source $::env(DESIGN_DIR)/layout_settings.tcl
 source $::env(DESIGN_DIR)/clock_lines.tcl
 source $::env(DESIGN_DIR)/eco_steps.tcl
+source $::env(DESIGN_DIR)/test_views.tcl
 
 # Load one corner only
 # With several corners in one session, a generated clock's latency mixes them, and the phase clocks of shift
@@ -13,7 +14,7 @@ source $::env(DESIGN_DIR)/eco_steps.tcl
 set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
 read_db $build/$::env(ECO_INPUT)
-read_corner_views $corner
+read_test_views $corner
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -28,6 +29,7 @@ read_spef -corner $corner $build/5_route.spef
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc_checked constraints/nhr_top/$mode.sdc
+check_hold_timed $mode $corner
 report_corner_slacks "eco $mode, before" $corner
 
 # Repair hold with the kit's delay cells

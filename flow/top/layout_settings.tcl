@@ -23,8 +23,6 @@ set flow_sdc constraints/nhr_top/layout.sdc
 set port_reference_tolerance 30
 set setup_margin 10
 set hold_margin 10
-# Shift and capture run the tester's clock at 1.25 and 5 ns, so their hold takes a wider margin at no cost in setup.
-set test_hold_margin 20
 set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
 # Routing

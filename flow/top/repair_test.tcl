@@ -6,6 +6,7 @@ source [file dirname [info script]]/../common/corners.tcl
 source $::env(DESIGN_DIR)/layout_settings.tcl
 source $::env(DESIGN_DIR)/clock_lines.tcl
 source $::env(DESIGN_DIR)/eco_steps.tcl
+source $::env(DESIGN_DIR)/test_views.tcl
 
 # Load one corner only
 # With several corners in one session, a generated clock's latency mixes them, and the phase clocks of shift
@@ -13,7 +14,7 @@ source $::env(DESIGN_DIR)/eco_steps.tcl
 set mode $::env(REPAIR_MODE)
 set corner $::env(REPAIR_CORNER)
 read_db $build/$::env(REPAIR_INPUT)
-read_corner_views $corner
+read_test_views $corner
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
@@ -25,15 +26,16 @@ estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc_checked constraints/nhr_top/$mode.sdc
+check_hold_timed $mode $corner
 report_corner_slacks "repair $mode, before" $corner
 
 # Repair hold with the kit's delay cells
 set before [note_cells]
 hold_clock_tree 1
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $test_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -placement
-mend_hold_misses "repair $mode $corner" $hold_mend_cell $test_hold_margin $hold_mend_room
+mend_hold_misses "repair $mode $corner" $hold_mend_cell $hold_margin $hold_mend_room
 set_dont_use $hold_cells
 hold_clock_tree 0
 report_corner_slacks "repair $mode, repaired" $corner

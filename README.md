@@ -107,6 +107,7 @@ protocol models (`make model` installs it with apt).
 | `make abstract-slice` | the slice's LEF and one Liberty view a corner, for the top |
 | `make place-top` | the top from synthesis to placement |
 | `make scan-top` | the top's scan chains through the slices, with lockup latches |
+| `make cts-top` | the top's clock tree, its functional repair at both corners, and hold repair in shift and capture mode one corner a session |
 | `make eco-top` | the timing ECO on the routed top, in func mode at both corners and in shift and capture mode one corner a session, then routing again |
 | `make gds-top` | the top through clock tree, routing, the timing ECO, fill, extraction and GDS |
 | `make bumps-top` | the top's bumps as sign-off's power sources, committed as `signoff/nhr_top.bumps.toml` |
