@@ -159,24 +159,32 @@ eco-top: $(TOP)/5_1_eco.odb
 final-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 
-# Clock tree and timing repair
-# Hold in the test modes is repaired after the functional repair, one mode and corner a session.
+# Hold repair in the test modes, one mode and corner a session
+# The arguments are the stage's name, the first session's input, the prefix of each session's output, the routed
+# parasitics (none before routing) and the database that takes the last session's output.
 TOP_TEST_REPAIRS := shift:SS shift:FF capture:SS capture:FF
+define test_hold_repairs
+	@input=$(2); for step in $(TOP_TEST_REPAIRS); do \
+		mode=$${step%:*}; corner=$${step#*:}; output=$(3)_$${mode}_$${corner}.odb; \
+		$(TOP_LAYOUT_ENV) TEST_STAGE=$(1) TEST_MODE=$$mode TEST_CORNER=$$corner TEST_INPUT=$$input \
+			TEST_OUTPUT=$$output TEST_SPEF=$(4) \
+			/usr/bin/time -a -o $(TOP)/stage_times.txt -f "$(1)_$${mode}_$${corner} %e s" \
+			$(TOP_OPENROAD) -log $(TOP)/$(1)_$${mode}_$${corner}.log flow/top/test_hold.tcl || exit 1; \
+		input=$$output; \
+	done; cp $(TOP)/$$input $(5)
+endef
+
+# Clock tree and timing repair
+# Hold in the test modes is repaired after the functional repair.
 $(TOP)/cts.stamp: FORCE | $(TOP)/4_scan.odb
-	@$(STAMP) $@ $(TOP)/4_scan.odb $(TOP_SLICE_VIEWS) flow/top/cts.tcl flow/top/repair.tcl flow/top/repair_test.tcl \
+	@$(STAMP) $@ $(TOP)/4_scan.odb $(TOP_SLICE_VIEWS) flow/top/cts.tcl flow/top/repair.tcl flow/top/test_hold.tcl \
 		flow/top/eco_steps.tcl flow/top/test_views.tcl $(TOP_SDC) constraints/nhr_top/shift.sdc \
 		constraints/nhr_top/capture.sdc $(TOP_LAYOUT_SETTINGS) --value TOP_CORES=$(TOP_CORES)
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(TOP_LAYOUT_ENV) $(call TOP_TIME,cts) $(TOP_OPENROAD) -log $(TOP)/cts.log flow/top/cts.tcl
 	$(TOP_LAYOUT_ENV) $(call TOP_TIME,repair) $(TOP_OPENROAD) -log $(TOP)/repair.log flow/top/repair.tcl
-	@input=4_2_repair.odb; for step in $(TOP_TEST_REPAIRS); do \
-		mode=$${step%:*}; corner=$${step#*:}; output=4_3_$${mode}_$${corner}.odb; \
-		$(TOP_LAYOUT_ENV) REPAIR_MODE=$$mode REPAIR_CORNER=$$corner REPAIR_INPUT=$$input REPAIR_OUTPUT=$$output \
-			/usr/bin/time -a -o $(TOP)/stage_times.txt -f "repair_$${mode}_$${corner} %e s" \
-			$(TOP_OPENROAD) -log $(TOP)/repair_$${mode}_$${corner}.log flow/top/repair_test.tcl || exit 1; \
-		input=$$output; \
-	done; cp $(TOP)/$$input $@
+	$(call test_hold_repairs,repair,4_2_repair.odb,4_3,,$@)
 
 # Routing
 $(TOP)/route.stamp: FORCE | $(TOP)/4_cts.odb
@@ -188,7 +196,7 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 
 # Timing ECO on the routed top, with its extracted parasitics
 # The functional repair runs at both corners, and the test modes' hold repair one mode and corner a session.
-TOP_ECO_SCRIPTS := flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_test.tcl flow/top/eco_steps.tcl \
+TOP_ECO_SCRIPTS := flow/top/extract.tcl flow/top/eco.tcl flow/top/test_hold.tcl flow/top/eco_steps.tcl \
 	flow/top/test_views.tcl
 $(TOP)/eco.stamp: FORCE | $(TOP)/5_route.odb
 	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_SLICE_VIEWS) $(TOP_ECO_SCRIPTS) $(TOP_SDC) constraints/nhr_top/shift.sdc \
@@ -197,13 +205,7 @@ $(TOP)/eco.stamp: FORCE | $(TOP)/5_route.odb
 $(TOP)/5_1_test.odb: $(TOP)/eco.stamp
 	$(TOP_LAYOUT_ENV) $(call TOP_TIME,extract) $(TOP_OPENROAD) -log $(TOP)/extract.log flow/top/extract.tcl
 	$(TOP_LAYOUT_ENV) $(call TOP_TIME,eco) $(TOP_OPENROAD) -log $(TOP)/eco.log flow/top/eco.tcl
-	@input=5_1_func.odb; for step in $(TOP_TEST_REPAIRS); do \
-		mode=$${step%:*}; corner=$${step#*:}; output=5_1_$${mode}_$${corner}.odb; \
-		$(TOP_LAYOUT_ENV) ECO_MODE=$$mode ECO_CORNER=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$output \
-			/usr/bin/time -a -o $(TOP)/stage_times.txt -f "eco_$${mode}_$${corner} %e s" \
-			$(TOP_OPENROAD) -log $(TOP)/eco_$${mode}_$${corner}.log flow/top/eco_test.tcl || exit 1; \
-		input=$$output; \
-	done; cp $(TOP)/$$input $@
+	$(call test_hold_repairs,eco,5_1_func.odb,5_1,$(TOP)/5_route.spef,$@)
 
 # Route of the ECO, every net again from new global routes
 $(TOP)/eco_route.stamp: FORCE | $(TOP)/5_1_test.odb

@@ -295,6 +295,15 @@ detailed routing. Their DRC count is the router's own markers, and their cell ar
      - not ended
      - not kept
      - not kept
+   * - top_t5
+     - both levels rebuilt, test-mode hold repaired before routing, stopped in detailed routing
+     - -214.6 (global routes)
+     - -5,367
+     - -75.1
+     - 0 after the tree
+     - not ended
+     - not kept
+     - not kept
 
 Records
 -------
@@ -329,6 +338,7 @@ Records
 - r6: slew repair on the slice ECO's new nets, the first slice run to sign off.
 - top_t3: the top on run r6's views, routed clean, with its sign-off checks in groups and its full sign-off run.
 - top_t4: the timing ECO on top_t3's routed database, stopped in detailed routing.
+- top_t5: both levels rebuilt on a new machine, with hold repaired in the test modes before routing.
 
 Runs p1 to p3 used the RTL of run s1. Runs p4 to p6 each took the RTL as it stood when they started,
 which changed between them, with the flow unchanged but for labels and reports.

@@ -46,6 +46,13 @@ stage timed, and took setup at SS from -80.0 to -75.1 ps. Its detailed routing s
 left without access and has not yet ended, so no figure in the table comes from it. The figures of top_t3
 came from the flow before the ECO stage, at commit 88b2bc1.
 
+Run top_t5 rebuilt both levels from committed files on a new machine ([runs/top_t5.rst](runs/top_t5.rst)).
+The slice came out as in run r6, figure for figure. The top's tree stage now also repairs hold in shift and
+capture mode, where top_t3's sign-off hold misses were, one mode and corner a session. Its first capture
+sessions timed no path at all, because the kit's clock gate passes no rising edge in OpenSTA when its enable is
+held at 1. The test-mode sessions now read the gate as sign-off does and fail when a mode times nothing. The top
+of top_t5 was stopped in detailed routing, so no figure in the table comes from it.
+
 Sign-off's `equiv` and `rtl` checks hold the slices' scan inputs at 0, as they do `scan_en`, since the top's
 chain stitching rewires those pins and only a slice's scan enable reads them. With that both checks pass on
 run top_t3.
