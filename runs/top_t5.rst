@@ -1,5 +1,5 @@
 top_t5: test-mode hold repaired before routing, on a rebuilt slice
-=================================================================
+==================================================================
 
 Run top_t5 rebuilt both levels from committed files on a new machine, whose build folder was empty. The slice
 came out of ``make gds-slice abstract-slice`` (8 threads) as in run r6, and the top went from synthesis to
@@ -32,7 +32,7 @@ Changes
    * - Hold in shift mode missed by 103.7 ps at SS in sign-off. No stage before the ECO timed those paths,
        because the flow's constraints keep pclk on the APB clock mux.
      - The tree stage repairs hold in shift and then capture mode, at SS and then FF, one mode and corner a
-       session (``repair_test.tcl``), with a 20 ps margin, since the tester's clock runs at 1.25 and 5 ns
+       session (``repair_test.tcl``, later merged into ``test_hold.tcl``), with a 20 ps margin at first
    * - The ECO's own routing stopped on DRT-1231
      - The top routes at 12 threads, and the ECO's routing takes up every signal wire (top_t4)
 
@@ -60,8 +60,9 @@ The functional constraints of the flow leave the test pins free for this reason,
 kit's clock gate arc.
 
 The test-mode sessions now read copies of the kit's sequential libraries with the condition on the gate's
-falling arc taken out, as sign-off does (``test_views.tcl``), and fail when a mode times no hold path. On
-``4_cts.odb`` at SS in capture mode, the kit's own libraries fail that check and the copies give:
+falling arc taken out, as sign-off does (``test_views.tcl``), and fail when a mode times no hold path. On the
+first version's ``4_cts.odb`` at SS in capture mode, in probes at 2 threads, the kit's own libraries fail
+that check and the copies give:
 
 .. code-block:: text
 
@@ -149,9 +150,9 @@ version's 891, and capture mode took 69 of them after shift mode's repair. This 
 in this session.
 
 The two test-mode scripts, one before routing and one in the ECO, were then merged into ``test_hold.tcl``,
-which reads the routed parasitics when it is given them.Run by hand from the make recipe on the same ``4_2_repair.odb`` at 12 threads, it gave the same
-figures in all four sessions and a ``4_cts.odb`` identical to the byte. Its routed branch, for the ECO, has
-not run yet.
+which reads the routed parasitics when it is given them. Run by hand from the make recipe on the same
+``4_2_repair.odb`` at 12 threads, it gave the same figures in all four sessions and a ``4_cts.odb``
+identical to the byte. Its routed branch, for the ECO, has not run yet.
 
 Not run
 -------
