@@ -36,6 +36,35 @@ def measure(block):
     return cell_area, hold_area, by_master
 
 
+def scan_input_area(block):
+    """Area in um2 of the hold buffers whose chain ends only on scan inputs of flops."""
+    dbu = block.getDbUnitsPerMicron()
+    area = 0.0
+    for inst in block.getInsts():
+        if not HOLD_BUFFER.match(inst.getName()):
+            continue
+
+        # Follow the chain of hold buffers to the pins it ends on
+        ends = set()
+        frontier = [inst]
+        while frontier:
+            for iterm in frontier.pop().getITerms():
+                if not iterm.isOutputSignal() or iterm.getNet() is None:
+                    continue
+                for load in iterm.getNet().getITerms():
+                    if load.isOutputSignal():
+                        continue
+                    if HOLD_BUFFER.match(load.getInst().getName()):
+                        frontier.append(load.getInst())
+                    else:
+                        ends.add(load.getMTerm().getName())
+
+        if ends == {"SI"}:
+            master = inst.getMaster()
+            area += master.getWidth() * master.getHeight() / dbu / dbu
+    return area
+
+
 def main():
     parser = argparse.ArgumentParser(description="Measure the area of hold buffers against the area of standard cells.")
     parser.add_argument("database")
@@ -61,6 +90,7 @@ def main():
     for name, count in sorted(by_master.items(), key=lambda item: -item[1]):
         print(f"check_hold_buffers: {count} {name}")
     print(f"check_hold_buffers: {hold_count} hold buffers of {hold_area:.1f} um2 in {cell_area:.1f} um2 of cells")
+    print(f"check_hold_buffers: {scan_input_area(block):.1f} um2 of them serve only scan inputs")
     if share > args.limit:
         sys.exit(f"check_hold_buffers: FAIL {share:.2f}% of cell area, over the target of {args.limit:g}%")
     print(f"check_hold_buffers: PASS {share:.2f}% of cell area, within the target of {args.limit:g}%")

@@ -54,7 +54,8 @@ def hold_buffers(check):
     share = 100.0 * hold_area / cell_area
     check.result("hold_buffers", share < check_hold_buffers.LIMIT_PCT,
                  f"{share:.2f}% of cell area, {sum(by_master.values())} hold buffers of {hold_area:.1f} um2 in"
-                 f" {cell_area:.1f} um2 (under {check_hold_buffers.LIMIT_PCT:g}%)")
+                 f" {cell_area:.1f} um2 (under {check_hold_buffers.LIMIT_PCT:g}%),"
+                 f" {check_hold_buffers.scan_input_area(check.block):.1f} um2 of them serving only scan inputs")
 
 
 def utilization(check):
