@@ -304,6 +304,15 @@ detailed routing. Their DRC count is the router's own markers, and their cell ar
      - not ended
      - not kept
      - not kept
+   * - top_t6
+     - top_t5's tree database routed clean, the ECO's repairs run, the route stage filled and streamed by hand
+     - -82.2
+     - -4,483
+     - -58.5
+     - 0 after the tree
+     - 0
+     - 17,640
+     - 110,771
 
 Records
 -------
@@ -339,6 +348,7 @@ Records
 - top_t3: the top on run r6's views, routed clean, with its sign-off checks in groups and its full sign-off run.
 - top_t4: the timing ECO on top_t3's routed database, stopped in detailed routing.
 - top_t5: both levels rebuilt on a new machine, with hold repaired in the test modes before routing.
+- top_t6: top_t5's tree database routed, the ECO's repairs, and sign-off's checks on the routed top before the ECO.
 
 Runs p1 to p3 used the RTL of run s1. Runs p4 to p6 each took the RTL as it stood when they started,
 which changed between them, with the flow unchanged but for labels and reports.

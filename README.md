@@ -13,9 +13,9 @@ distributor, command bus, APB registers, clock and reset control). The specifica
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top, run top_t3](doc/images/nhr_top_route.png)
+![Routed top, run top_t6](doc/images/nhr_top_route.png)
 
-The picture shows the routed and filled top of run top_t3: eight slices in two rows of four, the lower
+The picture shows the routed and filled top of run top_t6 before its ECO: eight slices in two rows of four, the lower
 row mirrored so that every slice's south edge and pins face the spine, and the top's own logic in the
 spine. Its placement is in [doc/images/nhr_top_place.png](doc/images/nhr_top_place.png), the spine's
 routing use at placement in [doc/images/nhr_top_spine_congestion.png](doc/images/nhr_top_spine_congestion.png),
@@ -53,6 +53,15 @@ sessions timed no path at all, because the kit's clock gate passes no rising edg
 held at 1. The test-mode sessions now read the gate as sign-off does and fail when a mode times nothing. The top
 of top_t5 was stopped in detailed routing, so no figure in the table comes from it.
 
+Run top_t6 routed top_t5's tree database, which the committed flow makes, with no overflow and no router
+marker after six rounds ([runs/top_t6.rst](runs/top_t6.rst)). The slice's full sign-off run, repeated on
+this machine, ends in SIGNOFF PASS. The ECO's repairs ran on the routed top, and their routing, which takes up
+every wire, did not fit in the session. The route stage's database was filled and streamed by hand, and
+sign-off's checks ran on it in groups. Hold in shift and capture mode now misses only on the functional
+paths that func mode misses, by up to 58.4 ps at FF, where top_t3 missed by 103.7 ps at APB registers. Most of the top's hold buffers pad scan links between flops on
+different leaf nets of the clock tree, which points at ordering the chains after the tree is built. The top
+figures in the table name top_t6 where that database gave them.
+
 Sign-off's `equiv` and `rtl` checks hold the slices' scan inputs at 0, as they do `scan_en`, since the top's
 chain stitching rewires those pins and only a slice's scan enable reads them. With that both checks pass on
 run top_t3.
@@ -75,20 +84,20 @@ run top_t3.
 | Slice IR drop at the workload's power | 0.6% a rail (locked share) | 0.25% on VDD, 0.31% on VSS | r6 |
 | Slice chains | 16, lengths within 2% | 16 of 248 or 249 flops, 0.40% apart | r6 |
 | Slice hold buffers | under 8% of cell area | 2.31% | r6 |
-| SLVT share | at most 35% of cells | slice 11.0%, top 10.1% | r6, top_t3 |
-| Top channels | at most 12 um | 11.3 to 11.7 um | top_t3 |
-| Top setup and hold, sign-off | no negative slack | func -79.9 ps setup at SS, -61.3 ps hold at FF, shift and capture -103.7 ps hold at SS, open | top_t3 |
-| Top slew, sign-off | 0.32 ns | 0.4367 ns worst, 57 pins over at SS, open | top_t3 |
+| SLVT share | at most 35% of cells | slice 11.0%, top 10.1% | r6, top_t6 |
+| Top channels | at most 12 um | 11.3 to 11.7 um | top_t6 |
+| Top setup and hold, sign-off | no negative slack | func -81.5 ps setup at SS, -57.5 ps hold at FF, shift -51.1 ps and capture -58.4 ps hold at FF, open | top_t6, before the ECO |
+| Top slew, sign-off | 0.32 ns | 0.5454 ns worst, 77 pins over at SS, open | top_t6, before the ECO |
 | Top chains | 8, lengths within 2%, lockup latches at phase crossings | 8 of 6,803 or 6,804 flops, 24 latches | top_c1 |
-| Top clock lines | balanced in func mode | 64.0 ps apart at SS, 36.6 ps at FF | top_t3 |
-| Top hold buffers | under 8% of cell area | 9.27% in 16,029 buffers, open | top_t3 |
-| Top global-route overflow | none | 0 at placement and after the tree | top_t3 |
+| Top clock lines | balanced in func mode | 53.5 ps apart at SS, 28.4 ps at FF | top_t6, before the ECO |
+| Top hold buffers | under 8% of cell area | 9.30% in 16,076 buffers, 7.88% of the cell area in those that serve only scan inputs, open | top_t6, before the ECO |
+| Top global-route overflow | none | 0 at placement and after the tree | top_t6 |
 | Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 2.33% on VDD, 2.40% on VSS at the slices' own nodes, open | top_t3 |
 | Top router markers, DRC and LVS | none | 0 router markers, DRC and LVS pass | top_t3 |
 | Top shift power and IR drop | 1.8% a rail | 14.1 mW, 0.34% | top_t3 |
-| Top flat timing, every mode | no negative slack | func -174.9 ps setup at SS and -73.0 ps hold at FF, shift -103.7 ps hold, capture -109.8 ps hold, open | top_t3 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | r6 |
-| Top sign-off | SIGNOFF PASS | not signed off, see runs/top_t3.rst | top_t3 |
+| Top flat timing, every mode | no negative slack | func -215.3 ps setup at SS and -69.4 ps hold at FF, shift -57.1 ps and capture -69.1 ps hold at FF, open | top_t6, before the ECO |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | r6, again on top_t6's machine |
+| Top sign-off | SIGNOFF PASS | not signed off, see runs/top_t6.rst | top_t6 |
 
 Figures at the macros rest on their typical-only Liberty and are estimates. Run records are in
 [runs/](runs/README.rst).
