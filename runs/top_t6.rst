@@ -245,5 +245,7 @@ Not run
 
 The ECO's routing, the flow's fill, extraction and GDS after it, and so a full ``signoff run`` on the
 flow's ``final.odb``. On the route stage's database, drc, power, ir, gatesim, rtl, mutants, bench, coverage
-and design did not run, and routing and goals ended in errors that say nothing of the design. The
+and design did not run, and routing and goals ended in errors that say nothing of the design. The timing
+group's clocks, sdc, constrained and exceptions checks had not ended after 2 h 10 min, and a second routing
+check alone had not ended after 40 minutes, when both were stopped to land this record. The
 reset-value check and the shift workload's power were not repeated.
