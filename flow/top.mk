@@ -97,33 +97,37 @@ $(TOP)/4_scan.odb: $(TOP)/scan.stamp
 
 $(TOP)/scan_chains.txt $(TOP)/4_scan.v: $(TOP)/4_scan.odb
 
+# Chain map of the ordered segments, which the tree stage writes and every later database follows
+TOP_CHAIN_MAP := $(TOP)/scan_chains_ordered.txt
+$(TOP_CHAIN_MAP): $(TOP)/4_cts.odb
+
 # Chain and phase map, committed
-doc/scan_map.txt: $(TOP)/scan_chains.txt flow/top/scan_map.py
+doc/scan_map.txt: $(TOP_CHAIN_MAP) flow/top/scan_map.py
 	$(FLOW_PYTHON) flow/top/scan_map.py $< $@
 
-# Chain checks, on the database named or the scan stage's
-TOP_CHAINS_DB ?= $(TOP)/4_scan.odb
+# Chain checks, on the database named or the tree stage's
+TOP_CHAINS_DB ?= $(TOP)/4_cts.odb
 check-top-chains: $(TOP_CHAINS_DB)
-	$(TOP_OPENROAD_PYTHON) scripts/check_top_chains.py $< $(TOP)/scan_chains.txt $(TOP_SLICE_CHAINS)
+	$(TOP_OPENROAD_PYTHON) scripts/check_top_chains.py $< $(TOP_CHAIN_MAP) $(TOP_SLICE_CHAINS)
 
 check-top-chains-cases: $(TOP_CHAINS_DB)
 	@for case in tests/cases/scan_top_*.py; do \
-		$(TOP_OPENROAD_PYTHON) scripts/check_top_chains.py $< $(TOP)/scan_chains.txt $(TOP_SLICE_CHAINS) --case $$case \
+		$(TOP_OPENROAD_PYTHON) scripts/check_top_chains.py $< $(TOP_CHAIN_MAP) $(TOP_SLICE_CHAINS) --case $$case \
 			> $(TOP)/check_case.log 2>&1 \
 			|| { cat $(TOP)/check_case.log; echo "check-top-chains-cases: $$case was not rejected"; exit 1; }; \
 		echo "check-top-chains-cases: $$(tail -1 $(TOP)/check_case.log | sed 's/check_top_chains: //') ($$case)"; \
 	done
 
 # Shift simulation of the top netlist with the slice's
-TOP_SHIFT_NETLIST ?= $(TOP)/4_scan.v
+TOP_SHIFT_NETLIST ?= $(TOP)/final.v
 TOP_SHIFT_SLICE_NETLIST ?= $(SLICE)/final.v
 scan-shift-sim-top: $(TOP_SHIFT_NETLIST) $(TOP_SHIFT_SLICE_NETLIST)
-	$(FLOW_PYTHON) scripts/scan_shift_sim.py $< $(TOP)/scan_chains.txt --slice-netlist $(TOP_SHIFT_SLICE_NETLIST) \
+	$(FLOW_PYTHON) scripts/scan_shift_sim.py $< $(TOP_CHAIN_MAP) --slice-netlist $(TOP_SHIFT_SLICE_NETLIST) \
 		--work $(TOP)/scan_shift_sim --threads $(SHIFT_SIM_THREADS)
 
 scan-shift-sim-top-cases: $(TOP_SHIFT_NETLIST) $(TOP_SHIFT_SLICE_NETLIST)
 	@for case in tests/cases/flush_top_*.py; do \
-		if $(FLOW_PYTHON) scripts/scan_shift_sim.py $< $(TOP)/scan_chains.txt --slice-netlist $(TOP_SHIFT_SLICE_NETLIST) \
+		if $(FLOW_PYTHON) scripts/scan_shift_sim.py $< $(TOP_CHAIN_MAP) --slice-netlist $(TOP_SHIFT_SLICE_NETLIST) \
 			--work $(TOP)/scan_shift_case --threads $(SHIFT_SIM_THREADS) --case $$case > $(TOP)/check_case.log 2>&1; then \
 			cat $(TOP)/check_case.log; echo "scan-shift-sim-top-cases: $$case was not rejected"; exit 1; \
 		fi; \
@@ -152,8 +156,9 @@ TOP_SLICE_VIEWS = $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB)
 TOP_LAYOUT_SETTINGS := flow/top/layout_settings.tcl constraints/nhr_top/layout.sdc flow/top/clock_lines.tcl flow/common/corners.tcl $(TOP_SETTINGS)
 TOP_LAYOUT_ENV = $(TOP_ENV) $(TOP_SLICE_ENV) SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB)
 
-.PHONY: cts-top route-top eco-top final-top gds-top check-top-stream-cases
+.PHONY: cts-top global-route-top route-top eco-top final-top gds-top check-top-stream-cases
 cts-top: $(TOP)/4_cts.odb
+global-route-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_route.odb
 eco-top: $(TOP)/5_1_eco.odb
 final-top: $(TOP)/final.odb
@@ -175,21 +180,32 @@ define test_hold_repairs
 endef
 
 # Clock tree and timing repair
-# Hold in the test modes is repaired after the functional repair.
+# Once the tree is built, each top chain segment is ordered again by clock leaf net, so that few scan links join
+# flops on different leaves and need hold buffers. Hold in the test modes is repaired after the functional repair.
 $(TOP)/cts.stamp: FORCE | $(TOP)/4_scan.odb
-	@$(STAMP) $@ $(TOP)/4_scan.odb $(TOP_SLICE_VIEWS) flow/top/cts.tcl flow/top/repair.tcl flow/top/test_hold.tcl \
+	@$(STAMP) $@ $(TOP)/4_scan.odb $(TOP)/scan_chains.txt $(TOP_SLICE_VIEWS) flow/top/cts.tcl flow/top/scan_order.py \
+		flow/top/scan.py flow/slice/scan.py flow/top/repair.tcl flow/top/test_hold.tcl \
 		flow/top/eco_steps.tcl flow/top/test_views.tcl $(TOP_SDC) constraints/nhr_top/shift.sdc \
 		constraints/nhr_top/capture.sdc $(TOP_LAYOUT_SETTINGS) --value TOP_CORES=$(TOP_CORES)
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(TOP_LAYOUT_ENV) $(call TOP_TIME,cts) $(TOP_OPENROAD) -log $(TOP)/cts.log flow/top/cts.tcl
+	$(TOP_ENV) $(call TOP_TIME,scan_order) $(TOP_OPENROAD_PYTHON) flow/top/scan_order.py $(TOP)/4_1_cts.odb \
+		$(TOP)/4_1_order.odb $(TOP)/scan_chains.txt $(TOP_CHAIN_MAP)
 	$(TOP_LAYOUT_ENV) $(call TOP_TIME,repair) $(TOP_OPENROAD) -log $(TOP)/repair.log flow/top/repair.tcl
 	$(call test_hold_repairs,repair,4_2_repair.odb,4_3,,$@)
 
-# Routing
-$(TOP)/route.stamp: FORCE | $(TOP)/4_cts.odb
-	@$(STAMP) $@ $(TOP)/4_cts.odb $(TOP_SLICE_VIEWS) flow/top/route.tcl $(TOP_SDC) $(TOP_LAYOUT_SETTINGS) \
+# Global routing and its repairs, kept apart so that detailed routing can start again from them
+$(TOP)/global_route.stamp: FORCE | $(TOP)/4_cts.odb
+	@$(STAMP) $@ $(TOP)/4_cts.odb $(TOP_SLICE_VIEWS) flow/top/global_route.tcl $(TOP_SDC) $(TOP_LAYOUT_SETTINGS) \
 		--value TOP_CORES=$(TOP_CORES)
+
+$(TOP)/5_1_grt.odb: $(TOP)/global_route.stamp
+	$(TOP_LAYOUT_ENV) $(call TOP_TIME,global_route) $(TOP_OPENROAD) -log $(TOP)/global_route.log flow/top/global_route.tcl
+
+# Detailed routing
+$(TOP)/route.stamp: FORCE | $(TOP)/5_1_grt.odb
+	@$(STAMP) $@ $(TOP)/5_1_grt.odb flow/top/route.tcl flow/top/layout_settings.tcl --value TOP_CORES=$(TOP_CORES)
 
 $(TOP)/5_route.odb: $(TOP)/route.stamp
 	$(TOP_LAYOUT_ENV) $(call TOP_TIME,route) $(TOP_OPENROAD) -log $(TOP)/route.log flow/top/route.tcl
@@ -207,12 +223,24 @@ $(TOP)/5_1_test.odb: $(TOP)/eco.stamp
 	$(TOP_LAYOUT_ENV) $(call TOP_TIME,eco) $(TOP_OPENROAD) -log $(TOP)/eco.log flow/top/eco.tcl
 	$(call test_hold_repairs,eco,5_1_func.odb,5_1,$(TOP)/5_route.spef,$@)
 
-# Route of the ECO, every net again from new global routes
+# Route of the ECO, the changed nets alone
+# The router can stop with DRT-1231 on a pin of a net that the ECO never touched. Each stopping pin's instance then
+# has its nets routed again in the next try, up to five tries.
 $(TOP)/eco_route.stamp: FORCE | $(TOP)/5_1_test.odb
-	@$(STAMP) $@ $(TOP)/5_1_test.odb flow/top/eco_route.tcl $(TOP_LAYOUT_SETTINGS) --value TOP_CORES=$(TOP_CORES)
+	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP)/5_1_test.odb flow/top/eco_nets.py flow/top/eco_route.tcl \
+		$(TOP_LAYOUT_SETTINGS) --value TOP_CORES=$(TOP_CORES)
 
 $(TOP)/5_1_eco.odb: $(TOP)/eco_route.stamp
-	$(TOP_LAYOUT_ENV) $(call TOP_TIME,eco_route) $(TOP_OPENROAD) -log $(TOP)/eco_route.log flow/top/eco_route.tcl
+	$(TOP_ENV) $(TOP_OPENROAD_PYTHON) flow/top/eco_nets.py $(TOP)/5_route.odb $(TOP)/5_1_test.odb $(TOP)/eco_nets.txt
+	@rm -f $(TOP)/eco_route_stops.txt; for try in 1 2 3 4 5; do \
+		echo "eco route: try $$try"; \
+		$(TOP_LAYOUT_ENV) $(call TOP_TIME,eco_route_$$try) $(TOP_OPENROAD) -log $(TOP)/eco_route_$$try.log \
+			flow/top/eco_route.tcl && exit 0; \
+		grep -q 'DRT-1231' $(TOP)/eco_route_$$try.log || exit 1; \
+		grep -o 'DRT-1231\] Pin [^ ]* does not' $(TOP)/eco_route_$$try.log \
+			| sed 's/^DRT-1231\] Pin //; s/ does not$$//' >> $(TOP)/eco_route_stops.txt; \
+		echo "eco route: try $$try stopped on $$(wc -l < $(TOP)/eco_route_stops.txt) pins so far"; \
+	done; exit 1
 
 # Fill, parasitics and final reports
 $(TOP)/final.stamp: FORCE | $(TOP)/5_1_eco.odb

@@ -14,22 +14,59 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $build/eco_congestion.rpt
-puts "eco route: global routing done, overflow in [file tail $build/eco_congestion.rpt] if any"
+puts "eco route: global routing done, any overflow in the router's Total line above"
 
-# Take up every signal and clock wire
-# Wires kept from the routed database can touch a pin away from every access point that this session's router
-# finds, and the router then stops with DRT-1231 on a net that the ECO never touched (run top_t4, three times).
-# Routing every net again from the new global routes leaves no such wire.
+# Read the nets to route again
+# They are the nets whose pins the ECO added, moved or resized, and the nets of every pin that stopped an earlier
+# try with DRT-1231. Such a pin lies on a net that the ECO never touched, but its kept wire meets the pin away from
+# every access point that this session's router finds (run top_t4).
+proc read_lines {path} {
+    if {![file exists $path]} {
+        return {}
+    }
+    set file [open $path]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    return [lsearch -all -inline -not -exact $lines {}]
+}
+set nets {}
+foreach name [read_lines $build/eco_nets.txt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        fail "eco route: no net $name of the ECO's list"
+    }
+    dict set nets $name $net
+}
+set stopped 0
+foreach pin [read_lines $build/eco_route_stops.txt] {
+    if {![regexp {^(.*)/([^/]+)$} [string trim $pin] -> inst_name pin_name]} {
+        fail "eco route: no instance in the stopping pin $pin"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        fail "eco route: no instance $inst_name of a stopping pin"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] $net
+    }
+    incr stopped
+}
+
+# Take up those nets' wires
 set taken 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr taken
     }
 }
-puts "eco route: wires of $taken nets taken up"
+puts "eco route: wires of $taken nets taken up, [dict size $nets] nets to route, $stopped stopping pins"
 
 # Route in detail
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1

@@ -7,7 +7,7 @@ source $::env(DESIGN_DIR)/layout_settings.tcl
 source $::env(DESIGN_DIR)/clock_lines.tcl
 
 # Read the slice's slow view at SS and its fast view at FF
-read_db $build/4_1_cts.odb
+read_db $build/4_1_order.odb
 read_kit_corners
 read_liberty -corner SS $::env(SLICE_LIB)
 read_liberty -corner FF $::env(SLICE_FAST_LIB)
@@ -23,8 +23,9 @@ read_sdc_checked $flow_sdc
 check_port_reference core_clk {SS FF}
 report_corner_slacks "repair, before"
 
-# Repair setup, then hold with the kit's delay cells
+# Repair slew on the new scan links, then setup, then hold with the kit's delay cells
 hold_clock_tree 1
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
