@@ -313,6 +313,15 @@ detailed routing. Their DRC count is the router's own markers, and their cell ar
      - 0
      - 17,640
      - 110,771
+   * - top_t7
+     - both levels rebuilt, top chain segments ordered by clock leaf net after the tree, stopped in the tree stage's repair
+     - -435.5 (tree, before repair)
+     - -22,212
+     - -149.8 (before repair)
+     - not run
+     - not run
+     - not kept
+     - not kept
 
 Records
 -------
@@ -349,6 +358,7 @@ Records
 - top_t4: the timing ECO on top_t3's routed database, stopped in detailed routing.
 - top_t5: both levels rebuilt on a new machine, with hold repaired in the test modes before routing.
 - top_t6: top_t5's tree database routed, the ECO's repairs, and sign-off's checks on the routed top before the ECO.
+- top_t7: both levels rebuilt, and the top's chain segments ordered by clock leaf net after the tree.
 
 Runs p1 to p3 used the RTL of run s1. Runs p4 to p6 each took the RTL as it stood when they started,
 which changed between them, with the flow unchanged but for labels and reports.

@@ -62,6 +62,12 @@ paths that func mode misses, by up to 58.4 ps at FF, where top_t3 missed by 103.
 different leaf nets of the clock tree, which points at ordering the chains after the tree is built. The top
 figures in the table name top_t6 where that database gave them.
 
+Run top_t7 rebuilt both levels on a new machine, the slice again as run r6's to the figure
+([runs/top_t7.rst](runs/top_t7.rst)). The tree stage now orders each top chain segment by clock leaf net once the
+tree is built, which cut the scan links between flops on different leaf nets from 18,178 to 2,807. The session
+ended in that stage's repair, so no figure in the table comes from top_t7. The route stage is now split at global
+routing, and the ECO's routing takes up only the nets that the ECO changed, which has not yet run on the top.
+
 Sign-off's `equiv` and `rtl` checks hold the slices' scan inputs at 0, as they do `scan_en`, since the top's
 chain stitching rewires those pins and only a slice's scan enable reads them. With that both checks pass on
 run top_t3.
@@ -123,8 +129,10 @@ protocol models (`make model` installs it with apt).
 | `make abstract-slice` | the slice's LEF and one Liberty view a corner, for the top |
 | `make place-top` | the top from synthesis to placement |
 | `make scan-top` | the top's scan chains through the slices, with lockup latches |
-| `make cts-top` | the top's clock tree, its functional repair at both corners, and hold repair in shift and capture mode one corner a session |
-| `make eco-top` | the timing ECO on the routed top, in func mode at both corners and in shift and capture mode one corner a session, then routing again |
+| `make cts-top` | the top's clock tree, its chain segments ordered by clock leaf net, its functional repair at both corners, and hold repair in shift and capture mode one corner a session |
+| `make global-route-top` | the top's global routing, with repairs on its parasitics and antenna repair |
+| `make route-top` | the top's detailed routing, started from the global routing's database |
+| `make eco-top` | the timing ECO on the routed top, in func mode at both corners and in shift and capture mode one corner a session, then routing of the nets it changed |
 | `make gds-top` | the top through clock tree, routing, the timing ECO, fill, extraction and GDS |
 | `make bumps-top` | the top's bumps as sign-off's power sources, committed as `signoff/nhr_top.bumps.toml` |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on every configuration and every project check (hours, outside CI) |
