@@ -314,10 +314,10 @@ detailed routing. Their DRC count is the router's own markers, and their cell ar
      - 17,640
      - 110,771
    * - top_t7
-     - both levels rebuilt, top chain segments ordered by clock leaf net after the tree, stopped in the tree stage's repair
-     - -435.5 (tree, before repair)
-     - -22,212
-     - -149.8 (before repair)
+     - both levels rebuilt, top chain segments ordered by clock leaf net after the tree, stopped in the tree stage's test-mode hold sessions, 3,687 hold buffers in its functional repair
+     - -110.0 (tree, placement parasitics)
+     - -1,938
+     - -68.3
      - not run
      - not run
      - not kept

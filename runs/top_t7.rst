@@ -3,8 +3,8 @@ top_t7: scan segments ordered by clock leaf net after the tree
 
 Run top_t7 rebuilt both levels from committed files on a new machine, whose build folder was empty, with the
 top's chain segments ordered again once the tree is built (``make global-route-top``, 12 threads). The
-session ended while the tree stage's repairs ran, so this record holds the slice, the top's placement, its
-tree and the new ordering, and no routed figure.
+session ended in the tree stage's test-mode hold sessions, so this record holds the slice, the top's
+placement, its tree, the new ordering and the functional repair, and no routed figure.
 
 Slice
 -----
@@ -54,13 +54,12 @@ Figures
 
 Links between flops on different leaf nets fell from 18,178 to 2,807. The straight-line length between the
 segments' flops rose from 26,326 um to 69,943 um, because a leaf net often holds flops of two segments and
-the walk leaves a leaf's far members for the end. How many hold buffers and slew repeaters that costs, and
-what it does to routing, comes from the repair and the route stage, which had not ended.
+the walk leaves a leaf's far members for the end. What the longer links do to routing comes from the route stage, which had not started.
 
 The tree stage's repair then started. Before it, with the new links not yet repaired, setup at SS read
 -435.5 ps. After ``repair_design`` the setup repair began at -297.5 ps, at the enable of a response crossbar
-output gate, where top_t3's repair began at the same figure. The session ended before setup and hold repair
-ended:
+output gate, where top_t3's repair began at the same figure. The functional repair ended before the session
+did, and the test-mode hold sessions after it did not:
 
 .. code-block:: text
 
@@ -68,8 +67,13 @@ ended:
    repair, before: FF setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -149.8 ps
    [INFO RSZ-0034] Found 151 slew violations.
           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -297.516 |   -24497.0 |   -19056.7 |    833 | u_rsp_xbar.g_port\[2\].u_stage.u_output_gate.u_cell/ENA
+   [INFO RSZ-0032] Inserted 3687 hold buffers.
+   repair, after: SS setup WNS -110.0 ps, TNS -1938.2 ps, hold WNS -38.8 ps
+   repair, after: FF setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -68.3 ps
 
-Top_t3's repair of the same stage inserted 14,525 hold buffers. The next run gives this run's count.
+The functional repair inserted 3,687 hold buffers, where top_t3's repair of the same stage inserted 14,525,
+for the same worst setup and hold (-109.7 ps and -68.3 ps there). TNS at SS is -1,938.2 ps against
+-1,076.8 ps. Which paths make up the difference was not read.
 
 Other flow changes in this run
 ------------------------------

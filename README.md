@@ -64,8 +64,9 @@ figures in the table name top_t6 where that database gave them.
 
 Run top_t7 rebuilt both levels on a new machine, the slice again as run r6's to the figure
 ([runs/top_t7.rst](runs/top_t7.rst)). The tree stage now orders each top chain segment by clock leaf net once the
-tree is built, which cut the scan links between flops on different leaf nets from 18,178 to 2,807. The session
-ended in that stage's repair, so no figure in the table comes from top_t7. The route stage is now split at global
+tree is built, which cut the scan links between flops on different leaf nets from 18,178 to 2,807. The functional
+repair of that stage then inserted 3,687 hold buffers, where top_t3's inserted 14,525, for the same worst slack.
+The session ended in the stage's test-mode hold sessions, so no figure in the table comes from top_t7. The route stage is now split at global
 routing, and the ECO's routing takes up only the nets that the ECO changed, which has not yet run on the top.
 
 Sign-off's `equiv` and `rtl` checks hold the slices' scan inputs at 0, as they do `scan_en`, since the top's
