@@ -57,6 +57,14 @@ foreach iterm $ring_clocks {
 estimate_parasitics -placement
 repair_clock_nets
 
+# Give every tied pin a tie cell beside it again
+# The tree builder moves the clock gates but not their tie cells. In run top_t8's probe a clock-control gate's test
+# enable was tied from 286 um away, which broke the slew limit in top_t6.
+foreach {cell pin} [list $tie_low_cell L $tie_high_cell H] {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 0 $library/$cell/$pin
+}
+
 # Legalize the tree before measuring it
 detailed_placement
 estimate_parasitics -placement
