@@ -322,6 +322,15 @@ detailed routing. Their DRC count is the router's own markers, and their cell ar
      - not run
      - not kept
      - not kept
+   * - top_t8
+     - both levels rebuilt, ties beside the moved clock gates, routed with 0 markers, the ECO's repairs and its routing
+     - -125.4 (routed, extracted, before the ECO)
+     - -6,589
+     - -72.3
+     - 0
+     - 0
+     - not kept
+     - 99,257 after global routing
 
 Records
 -------
@@ -359,6 +368,7 @@ Records
 - top_t5: both levels rebuilt on a new machine, with hold repaired in the test modes before routing.
 - top_t6: top_t5's tree database routed, the ECO's repairs, and sign-off's checks on the routed top before the ECO.
 - top_t7: both levels rebuilt, and the top's chain segments ordered by clock leaf net after the tree.
+- top_t8: both levels rebuilt, tie cells beside the moved clock gates, the top routed, its ECO and the ECO's routing.
 
 Runs p1 to p3 used the RTL of run s1. Runs p4 to p6 each took the RTL as it stood when they started,
 which changed between them, with the flow unchanged but for labels and reports.

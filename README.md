@@ -69,6 +69,15 @@ repair of that stage then inserted 3,687 hold buffers, where top_t3's inserted 1
 The session ended in the stage's test-mode hold sessions, so no figure in the table comes from top_t7. The route stage is now split at global
 routing, and the ECO's routing takes up only the nets that the ECO changed, which has not yet run on the top.
 
+Run top_t8 rebuilt both levels on a new machine ([runs/top_t8.rst](runs/top_t8.rst)). The slice came out as
+run r6's again, and its full sign-off run ends in SIGNOFF PASS on this machine. The tree stage now gives the
+clock gates' test enables a tie cell beside them again after the tree builder has moved the gates, which it had
+left up to 286 um away. The top was routed with no overflow and no router marker, and its hold buffers fell to
+2.75% of the cell area on the global routing's database, where top_t6 had 9.30%. The test-mode hold sessions of
+the tree stage and the ECO pad the paths from the table and update ports, which costs functional setup at SS
+(-111.2 ps after the functional repair, -190.9 ps after the test modes, placement parasitics). The ECO's routing
+of its changed nets stopped once on a pin without access and was tried again.
+
 Sign-off's `equiv` and `rtl` checks hold the slices' scan inputs at 0, as they do `scan_en`, since the top's
 chain stitching rewires those pins and only a slice's scan enable reads them. With that both checks pass on
 run top_t3.
@@ -91,19 +100,19 @@ run top_t3.
 | Slice IR drop at the workload's power | 0.6% a rail (locked share) | 0.25% on VDD, 0.31% on VSS | r6 |
 | Slice chains | 16, lengths within 2% | 16 of 248 or 249 flops, 0.40% apart | r6 |
 | Slice hold buffers | under 8% of cell area | 2.31% | r6 |
-| SLVT share | at most 35% of cells | slice 11.0%, top 10.1% | r6, top_t6 |
-| Top channels | at most 12 um | 11.3 to 11.7 um | top_t6 |
+| SLVT share | at most 35% of cells | slice 11.0%, top 11.2% | r6, top_t8 after global routing |
+| Top channels | at most 12 um | 11.3 to 11.7 um | top_t8 |
 | Top setup and hold, sign-off | no negative slack | func -81.5 ps setup at SS, -57.5 ps hold at FF, shift -51.1 ps and capture -58.4 ps hold at FF, open | top_t6, before the ECO |
 | Top slew, sign-off | 0.32 ns | 0.5454 ns worst, 77 pins over at SS, open | top_t6, before the ECO |
 | Top chains | 8, lengths within 2%, lockup latches at phase crossings | 8 of 6,803 or 6,804 flops, 24 latches | top_c1 |
 | Top clock lines | balanced in func mode | 53.5 ps apart at SS, 28.4 ps at FF | top_t6, before the ECO |
-| Top hold buffers | under 8% of cell area | 9.30% in 16,076 buffers, 7.88% of the cell area in those that serve only scan inputs, open | top_t6, before the ECO |
-| Top global-route overflow | none | 0 at placement and after the tree | top_t6 |
+| Top hold buffers | under 8% of cell area | 2.75% in 4,446 buffers | top_t8 after global routing |
+| Top global-route overflow | none | 0 after the tree | top_t8 |
 | Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 2.33% on VDD, 2.40% on VSS at the slices' own nodes, open | top_t3 |
 | Top router markers, DRC and LVS | none | 0 router markers, DRC and LVS pass | top_t3 |
 | Top shift power and IR drop | 1.8% a rail | 14.1 mW, 0.34% | top_t3 |
 | Top flat timing, every mode | no negative slack | func -215.3 ps setup at SS and -69.4 ps hold at FF, shift -57.1 ps and capture -69.1 ps hold at FF, open | top_t6, before the ECO |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | r6, again on top_t6's machine |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | r6, again on top_t8's machine |
 | Top sign-off | SIGNOFF PASS | not signed off, see runs/top_t6.rst | top_t6 |
 
 Figures at the macros rest on their typical-only Liberty and are estimates. Run records are in
