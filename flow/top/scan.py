@@ -24,6 +24,7 @@ SLICES = 8
 CLOCK_CONTROL = re.compile(r"^u_clock_ctrl\.")
 PHASE_GATE = re.compile(r"^u_clock_ctrl\.(?:g_slice_gate\\?\[(\d+)\\?\]\.u_gate|u_top_gate)\.u_cell$")
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"(^|\.)u_\w*sync\.first_stage\b")
+APB_CLOCK_MUX = "u_clock_ctrl.u_apb_mux.u_cell"
 
 
 def read_slice_lengths(path):
@@ -77,6 +78,34 @@ def phase_gate(net, cache):
     for key in visited:
         cache[key] = found
     return found
+
+
+def apb_clocked(inst):
+    """Whether a flop's clock comes from the APB clock mux, through buffers and clock gates."""
+    net = inst.findITerm("CLK").getNet()
+    while net is not None:
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return False
+        driver = drivers[0].getInst()
+        if driver.getName() == APB_CLOCK_MUX:
+            return True
+        master = driver.getMaster().getName()
+        if master.startswith(("BUF", "HB", "INV")):
+            net = driver.findITerm("A").getNet()
+        elif master.startswith("ICG"):
+            net = driver.findITerm("CLK").getNet()
+        else:
+            return False
+    return False
+
+
+def segment_end(inst):
+    """Whether a flop may end a top segment and feed a slice's scan input.
+
+    The slice times its scan inputs against the core clock, so an APB register there makes a clock crossing at
+    sign-off (run top_t8), and a synchronizer's first stage may end no chain."""
+    return not SYNCHRONIZER_FIRST_STAGE.search(inst.getName()) and not apb_clocked(inst)
 
 
 def follows(net, source):
@@ -235,9 +264,9 @@ def main():
         parity = 0
         element = 0
 
-        # Run the top segment, ending on a flop that is no synchronizer's first stage
+        # Run the top segment, ending on a core flop that is no synchronizer's first stage
         path = slice_scan.nearest_path(group, slice_scan.pin_centre(scan_in))
-        last = max(order for order, inst in enumerate(path) if not SYNCHRONIZER_FIRST_STAGE.search(inst.getName()))
+        last = max(order for order, inst in enumerate(path) if segment_end(inst))
         path.append(path.pop(last))
         for inst in path:
             inst.findITerm("SI").connect(previous)

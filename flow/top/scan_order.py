@@ -125,11 +125,10 @@ def main():
         if entry is None:
             sys.exit(f"scan order: chain {chain}'s first flop has no scan input")
 
-        # Order the segment, ending on a flop that is no synchronizer's first stage
+        # Order the segment, ending on a core flop that is no synchronizer's first stage
         start = top_scan.slice_scan.pin_centre(block.findBTerm(f"scan_in[{chain}]"))
         path, leaves = order_by_leaf(old_path, start)
-        last = max(order for order, inst in enumerate(path)
-                   if not top_scan.SYNCHRONIZER_FIRST_STAGE.search(inst.getName()))
+        last = max(order for order, inst in enumerate(path) if top_scan.segment_end(inst))
         path.append(path.pop(last))
 
         # Take the old links off, then stitch the new order
