@@ -323,14 +323,14 @@ detailed routing. Their DRC count is the router's own markers, and their cell ar
      - not kept
      - not kept
    * - top_t8
-     - both levels rebuilt, ties beside the moved clock gates, routed with 0 markers, the ECO's repairs and its routing
-     - -125.4 (routed, extracted, before the ECO)
-     - -6,589
-     - -72.3
+     - both levels rebuilt, ties beside the moved clock gates, routed with 0 markers, the ECO and its routing, fill, extraction and GDS
+     - -250.2 (final, extracted)
+     - -18,549
+     - 4.7
      - 0
      - 0
      - not kept
-     - 99,257 after global routing
+     - 100,138
 
 Records
 -------

@@ -154,3 +154,69 @@ without breaking setup at SS.
    eco route: try 1 stopped on 1 pins so far
 
 The recipe added that flop's nets and started the second try, with 2,325 nets to route.
+The second try routed the ECO's nets with no marker after seven rounds, 34 minutes of detailed routing and
+28.8 GB at its peak (2,280 s with its global routing):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7389.
+   ... 301, 115, 3, 2, 2 ...
+   [INFO DRT-0199]   Number of violations = 0.
+   eco route: 0 violations after detailed routing
+
+Final database
+--------------
+
+Fill, extraction and the stream took 400 s and 43 s. The stream check found the slice drawn in the top's GDS
+as in its own:
+
+.. code-block:: text
+
+   final, extracted: SS setup WNS -250.2 ps, TNS -18549.2 ps, hold WNS 10.3 ps
+   final, extracted: FF setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 4.7 ps
+   final: SS the nine lines end 75.6 ps apart
+   final: FF the nine lines end 35.7 ps apart
+   check_stream: build/nhr_top/final.gds holds nhr_slice as build/nhr_slice/final.gds draws it
+
+Functional hold is met at both corners in the flow's timing, and setup at SS fell from the ECO's -76.6 ps to
+-250.2 ps, which is the shift-mode padding of the table and update ports described above, now on extracted
+wires. The project's checks on this database:
+
+.. code-block:: text
+
+   PASS hold_buffers: 3.18% of cell area, 5172 hold buffers of 526.9 um2 in 16565.7 um2 (under 8%), 205.8 um2 of them serving only scan inputs
+   PASS slvt: 11.2% of 100138 cells are SLVT, 35866 LVT and 53026 RVT (at most 35%)
+   PASS channels: 12 channels from 11.340 to 11.664 um (at most 12 um)
+   check_top_chains: 54431 flops on 8 chains match build/nhr_top/final.odb   (every item PASS)
+   check_reset_values: PASS 1461 flops hold their RTL reset values
+
+Sign-off
+--------
+
+``signoff run signoff/nhr_top.toml -j 6`` was started on the final database. The checks that had ended when
+this record was written:
+
+.. code-block:: text
+
+   PASS  lock, structure, design, bench, equiv, coverage, rtl, gatesim, mutants, grid, macros
+   OPEN  size         1 of 2 items passed (79233 cells, at most 54000, on the pending list)
+   FAIL  crossings    8 of 9 items passed
+        fail unlisted/func: 1 crossings with no [[crossing]] entry: apb_prdata[9] (apb_clk) to u_slice0.scan_in[8] (core_clk).
+
+The crossing is a scan link. The leaf-net order ended chain 4's top segment on ``apb_prdata[9]``, an APB
+register, and the slice times its scan inputs against the core clock. The scan stage and the tree stage's
+reorder now end every top segment on a flop whose clock does not come from the APB clock mux. On this run's
+tree database the reorder then ends chain 4 on ``u_rsp_xbar.g_slice[6].u_stage.offer_entry[10]``, with 2,808
+links across leaf nets. The fix has not been through routing.
+
+Not run or not ended
+--------------------
+
+- The rest of the full sign-off run (placement, lvs, drc, routing, parasitics, corners, slack, clocks,
+  electrical, sdc, constrained, exceptions, power, ir, levels, goals, faults, record) had not ended.
+- The shift workload's power and IR run, ``check-ir`` and the top's scan shift simulation were not run.
+- Flat timing was started for func mode at SS and FF only.
+- After the final database was written, the tree stage was rebuilt in the same build folder with the segment-end
+  fix (same functional repair figures, -110.0 ps and -68.3 ps). The top's ``5_*`` and ``final`` databases stay
+  top_t8's, but its ``4_*`` databases and chain maps are the new ones, so the shift simulation can't be run on
+  top_t8 from this folder.

@@ -13,13 +13,13 @@ distributor, command bus, APB registers, clock and reset control). The specifica
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top, run top_t6](doc/images/nhr_top_route.png)
+![Routed top, run top_t8](doc/images/nhr_top_route.png)
 
-The picture shows the routed and filled top of run top_t6 before its ECO: eight slices in two rows of four, the lower
+The picture shows the routed and filled top of run top_t8 after its ECO: eight slices in two rows of four, the lower
 row mirrored so that every slice's south edge and pins face the spine, and the top's own logic in the
 spine. Its placement is in [doc/images/nhr_top_place.png](doc/images/nhr_top_place.png), the spine's
 routing use at placement in [doc/images/nhr_top_spine_congestion.png](doc/images/nhr_top_spine_congestion.png),
-and the routed slice of run r6 in [doc/images/nhr_slice_route.png](doc/images/nhr_slice_route.png).
+and the routed slice of run r6, as run top_t8 rebuilt it, in [doc/images/nhr_slice_route.png](doc/images/nhr_slice_route.png).
 
 ## Status
 
@@ -76,7 +76,10 @@ left up to 286 um away. The top was routed with no overflow and no router marker
 2.75% of the cell area on the global routing's database, where top_t6 had 9.30%. The test-mode hold sessions of
 the tree stage and the ECO pad the paths from the table and update ports, which costs functional setup at SS
 (-111.2 ps after the functional repair, -190.9 ps after the test modes, placement parasitics). The ECO's routing
-of its changed nets stopped once on a pin without access and was tried again.
+of its changed nets stopped once on a pin without access and ended clean on its second try. On the final
+database the flow reads -250.2 ps of setup at SS with hold met at both corners, and the project's target, chain
+and reset-value checks pass. Sign-off's crossings check fails on a scan link from an APB register into a slice,
+which the scan stages no longer make, and the full sign-off run had not ended when the run was recorded.
 
 Sign-off's `equiv` and `rtl` checks hold the slices' scan inputs at 0, as they do `scan_en`, since the top's
 chain stitching rewires those pins and only a slice's scan enable reads them. With that both checks pass on
@@ -104,16 +107,16 @@ run top_t3.
 | Top channels | at most 12 um | 11.3 to 11.7 um | top_t8 |
 | Top setup and hold, sign-off | no negative slack | func -81.5 ps setup at SS, -57.5 ps hold at FF, shift -51.1 ps and capture -58.4 ps hold at FF, open | top_t6, before the ECO |
 | Top slew, sign-off | 0.32 ns | 0.5454 ns worst, 77 pins over at SS, open | top_t6, before the ECO |
-| Top chains | 8, lengths within 2%, lockup latches at phase crossings | 8 of 6,803 or 6,804 flops, 24 latches | top_c1 |
-| Top clock lines | balanced in func mode | 53.5 ps apart at SS, 28.4 ps at FF | top_t6, before the ECO |
-| Top hold buffers | under 8% of cell area | 2.75% in 4,446 buffers | top_t8 after global routing |
+| Top chains | 8, lengths within 2%, lockup latches at phase crossings | 8 of 6,803 or 6,804 flops, 24 latches | top_t8 |
+| Top clock lines | balanced in func mode | 75.6 ps apart at SS, 35.7 ps at FF | top_t8, final |
+| Top hold buffers | under 8% of cell area | 3.18% in 5,172 buffers | top_t8, final |
 | Top global-route overflow | none | 0 after the tree | top_t8 |
 | Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 2.33% on VDD, 2.40% on VSS at the slices' own nodes, open | top_t3 |
-| Top router markers, DRC and LVS | none | 0 router markers, DRC and LVS pass | top_t3 |
+| Top router markers, DRC and LVS | none | 0 router markers (top_t8), DRC and LVS pass (top_t3) | top_t8, top_t3 |
 | Top shift power and IR drop | 1.8% a rail | 14.1 mW, 0.34% | top_t3 |
 | Top flat timing, every mode | no negative slack | func -215.3 ps setup at SS and -69.4 ps hold at FF, shift -57.1 ps and capture -69.1 ps hold at FF, open | top_t6, before the ECO |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | r6, again on top_t8's machine |
-| Top sign-off | SIGNOFF PASS | not signed off, see runs/top_t6.rst | top_t6 |
+| Top sign-off | SIGNOFF PASS | not signed off, crossings fails on a scan link, see runs/top_t8.rst | top_t8 |
 
 Figures at the macros rest on their typical-only Liberty and are estimates. Run records are in
 [runs/](runs/README.rst).
