@@ -209,13 +209,26 @@ reorder now end every top segment on a flop whose clock does not come from the A
 tree database the reorder then ends chain 4 on ``u_rsp_xbar.g_slice[6].u_stage.offer_entry[10]``, with 2,808
 links across leaf nets. The fix has not been through routing.
 
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` timed the top's final netlist and SPEF with each slice copy's, in func mode at SS and
+FF (``sta``, 2 threads, about 4 minutes a corner):
+
+.. code-block:: text
+
+   nhr_top func SS: setup WNS -207.0 ps, TNS -37608.4 ps; hold WNS -29.9 ps, TNS -363.3 ps
+   nhr_top func FF: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS -13.2 ps, TNS -235.5 ps
+
+Top_t6 had -215.3 ps of setup at SS and -69.4 ps of hold at FF before its ECO.
+
 Not run or not ended
 --------------------
 
 - The rest of the full sign-off run (placement, lvs, drc, routing, parasitics, corners, slack, clocks,
   electrical, sdc, constrained, exceptions, power, ir, levels, goals, faults, record) had not ended.
 - The shift workload's power and IR run, ``check-ir`` and the top's scan shift simulation were not run.
-- Flat timing was started for func mode at SS and FF only.
+- Flat timing ran in func mode only. Shift and capture mode were not run.
 - After the final database was written, the tree stage was rebuilt in the same build folder with the segment-end
   fix (same functional repair figures, -110.0 ps and -68.3 ps). The top's ``5_*`` and ``final`` databases stay
   top_t8's, but its ``4_*`` databases and chain maps are the new ones, so the shift simulation can't be run on

@@ -114,7 +114,7 @@ run top_t3.
 | Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 2.33% on VDD, 2.40% on VSS at the slices' own nodes, open | top_t3 |
 | Top router markers, DRC and LVS | none | 0 router markers (top_t8), DRC and LVS pass (top_t3) | top_t8, top_t3 |
 | Top shift power and IR drop | 1.8% a rail | 14.1 mW, 0.34% | top_t3 |
-| Top flat timing, every mode | no negative slack | func -215.3 ps setup at SS and -69.4 ps hold at FF, shift -57.1 ps and capture -69.1 ps hold at FF, open | top_t6, before the ECO |
+| Top flat timing, every mode | no negative slack | func -207.0 ps setup and -29.9 ps hold at SS, -13.2 ps hold at FF, open, shift and capture not run | top_t8 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | r6, again on top_t8's machine |
 | Top sign-off | SIGNOFF PASS | not signed off, crossings fails on a scan link, see runs/top_t8.rst | top_t8 |
 
