@@ -198,7 +198,7 @@ this record was written:
 
 .. code-block:: text
 
-   PASS  lock, structure, design, bench, equiv, coverage, rtl, gatesim, mutants, grid, macros
+   PASS  lock, structure, design, bench, equiv, coverage, rtl, gatesim, mutants, grid, macros, placement
    OPEN  size         1 of 2 items passed (79233 cells, at most 54000, on the pending list)
    FAIL  crossings    8 of 9 items passed
         fail unlisted/func: 1 crossings with no [[crossing]] entry: apb_prdata[9] (apb_clk) to u_slice0.scan_in[8] (core_clk).
@@ -225,7 +225,7 @@ Top_t6 had -215.3 ps of setup at SS and -69.4 ps of hold at FF before its ECO.
 Not run or not ended
 --------------------
 
-- The rest of the full sign-off run (placement, lvs, drc, routing, parasitics, corners, slack, clocks,
+- The rest of the full sign-off run (lvs, drc, routing, parasitics, corners, slack, clocks,
   electrical, sdc, constrained, exceptions, power, ir, levels, goals, faults, record) had not ended.
 - The shift workload's power and IR run, ``check-ir`` and the top's scan shift simulation were not run.
 - Flat timing ran in func mode only. Shift and capture mode were not run.
