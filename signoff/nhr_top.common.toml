@@ -36,6 +36,17 @@ sdc = ["constraints/nhr_top/shift.sdc"]
 name = "capture"
 sdc = ["constraints/nhr_top/capture.sdc"]
 
+# Scan pins in functional mode, where the chains hold still and keep the slice boundary's half cycle
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
 # Scan pins in the test modes, 40% of the 5 ns test clock period
 [[timing.port]]
 name = "scan_*"
