@@ -388,7 +388,7 @@ Records
 - top_t7: both levels rebuilt, and the top's chain segments ordered by clock leaf net after the tree.
 - top_t8: both levels rebuilt, tie cells beside the moved clock gates, the top routed, its ECO and the ECO's routing.
 - top_t9: the top routed with every scan segment ending on a core-clock flop, and LVT hold mending tried at the tree stage.
-- top_t10: both levels rebuilt, the slice signed off again, the top routed with LVT hold mending, finished before its ECO and put through a full sign-off run.
+- top_t10: both levels rebuilt, the slice signed off again, the top routed with LVT hold mending, finished before its ECO and put through two full sign-off runs that did not end, and its shift workload's power and IR drop.
 - mut1: the bench's check of a miss response in a port's last free place, with the mutant runs at both levels.
 
 Runs p1 to p3 used the RTL of run s1. Runs p4 to p6 each took the RTL as it stood when they started,

@@ -194,62 +194,134 @@ slice copy's netlist and parasitics from ``build/nhr_slice``, misses in every mo
 These figures come from the database before the ECO, whose hold repair top_t9's final had and this one lacks.
 Top_t9's final passed shift mode in flat timing, where this database misses it by 68.4 ps.
 
-Full sign-off run
------------------
+The IR target at 1.25 times power (``scripts/check_ir.py``) read the slice's two sign-off runs, the top's shift
+run and the top's run of ir and routing below, each linked under one folder by its configuration's name:
 
-The full sign-off run judged the routed database before the ECO and its GDS:
+.. code-block:: text
+
+   check_ir: FAIL functional peak: nhr_slice 0.312% + nhr_top 2.400% = 2.713% at the workload's power, 3.391% at 1.25 times (at most 3%)
+   check_ir: PASS shift: nhr_slice 0.009% + nhr_top 0.335% = 0.345% at the workload's power, 0.431% at 1.25 times (at most 3%)
+
+The functional peak misses with the top's drop at the slices' own nodes, under the ir row.
+
+Full sign-off runs
+------------------
+
+Two full sign-off runs judged the routed database before the ECO and its GDS, each with the same command:
 
 .. code-block:: text
 
    signoff run signoff/nhr_top.toml -D top_database=build/nhr_top_routed/final.odb \
        -D top_gds=build/nhr_top_routed/final.gds -j 8
 
-These checks had ended when this was written:
+The first ran for 3 hours 10 minutes and was stopped when its session ended. The second was started at the
+beginning of the next session on the same build folder, and had run for about 5 hours 30 minutes when this
+record was written. It had not ended, so neither run has a verdict. These checks of the second run had ended:
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
-   OPEN  size         1 of 2 items passed, 119 s
-   PASS  design       14 of 14 items passed, 143 s
-   PASS  bench        16 of 16 items passed, 189 s
-   PASS  structure    7 of 7 items passed, 198 s
-   PASS  coverage     3 of 3 items passed, 246 s
-   PASS  equiv        6 of 6 items passed, 302 s
-   PASS  rtl          6 of 6 items passed, 796 s
-   PASS  gatesim      24 of 24 items passed, 993 s
-   PASS  grid         7 of 7 items passed, 1277 s
-   PASS  mutants      2 of 2 items passed, 1486 s
-   PASS  placement    4 of 4 items passed, 1488 s
-   PASS  lvs          7 of 7 items passed, 2721 s
-   PASS  macros       7 of 7 items passed, 2892 s
-   PASS  crossings    9 of 9 items passed, 2924 s
-   PASS  power        4 of 4 items passed, 7113 s
-   PASS  parasitics   3 of 3 items passed, 9290 s
-   OPEN  electrical   10 of 19 items passed, 9290 s
-   OPEN  slack        33 of 45 items passed, 9299 s
-   PASS  corners      14 of 14 items passed, 9299 s
-   PASS  drc          3 of 3 items passed, 9710 s
+   OPEN  size         1 of 2 items passed, 115 s
+   PASS  design       14 of 14 items passed, 165 s
+   PASS  bench        16 of 16 items passed, 172 s
+   PASS  structure    7 of 7 items passed, 176 s
+   PASS  equiv        6 of 6 items passed, 260 s
+   PASS  coverage     3 of 3 items passed, 266 s
+   PASS  rtl          6 of 6 items passed, 599 s
+   PASS  crossings    9 of 9 items passed, 700 s
+   PASS  placement    4 of 4 items passed, 726 s
+   PASS  gatesim      24 of 24 items passed, 732 s
+   PASS  mutants      2 of 2 items passed, 939 s
+   PASS  grid         7 of 7 items passed, 5006 s
+   PASS  lvs          7 of 7 items passed, 6578 s
+   OPEN  electrical   10 of 19 items passed, 7554 s
+   PASS  parasitics   3 of 3 items passed, 7556 s
+   OPEN  slack        33 of 45 items passed, 7563 s
+   PASS  corners      14 of 14 items passed, 7563 s
+   PASS  macros       7 of 7 items passed, 7564 s
+   PASS  drc          3 of 3 items passed, 9990 s
+   PASS  power        4 of 4 items passed, 10817 s
+   PASS  exceptions   3 of 3 items passed, 16948 s
+   PASS  constrained  26 of 26 items passed, 16949 s
+   FAIL  clocks       12 of 18 items passed, 16950 s
+   FAIL  sdc          28 of 30 items passed, 16958 s
+   OPEN  ir           0 of 2 items passed, 18436 s
 
-Size stays open under its pending row (79,233 cells against 54,000). The DRC check ran the kit's deck on 518
-windows of the GDS, eight at a time, at three to five windows a minute on this machine. Slack and electrical
-are open under their rows, with these misses:
+Every figure of the checks that both runs ended is the same in both. Size stays open under its pending row
+(79,233 cells against 54,000). The DRC check ran the kit's deck on 518 windows of the GDS. Slack and
+electrical are open under their rows, with these misses:
 
 .. code-block:: text
 
    setup/func/SS: -0.074991 ns, g_port[6].u_port_in.buffer_head[16] to g_port[6].u_port_in.u_head_gate.u_cell/ENA; 174 of 47358 endpoints miss
    output_setup/func/SS: -0.044789 ns, u_slice7/scan_out[9] to scan_out[4]; 3 of 732 endpoints miss
    hold/func/SS: -0.058523 ns, u_slice0/rsp_result[14] to u_rsp_xbar.g_slice[0].u_stage.wait_second[14]/D; 69 miss
+   hold/func/TT: -0.044517 ns, pipe_req_tag[25] to g_port[1].u_port_in.input_tag[9]/D; 90 miss
    hold/func/FF: -0.042929 ns, pipe_req_tag[25] to g_port[1].u_port_in.input_tag[9]/D; 192 miss
    hold/shift/FF: -0.060445 ns, u_apb_regs.request_data[22] to table_base[22]/D; 163 miss
    output_hold/shift/FF: -0.010969 ns, apb_prdata[9] to apb_prdata[9]; 10 of 732 miss
    hold/capture/FF: -0.060445 ns, u_apb_regs.request_data[22] to table_base[22]/D; 225 miss
    slew/func/SS: 104 pins over; worst _079274_/Y 0.431 ns (at most 0.32)
+   slew/func/TT: 45 pins over; worst _108927_/A1 0.3873 ns (at most 0.32)
    slew/func/FF: 40 pins over; worst _093022_/B1 0.3798 ns (at most 0.32)
 
-Hold misses at TT too, and the test modes repeat func mode's slew misses. These are the misses that the ECO's
-repairs address, and the database before the ECO carries none of them. The ECO's routing, which
-ran beside this run at low priority, was killed by the kernel for want of memory while the sign-off process held
-27 GB.
+The test modes repeat func mode's slew misses. The worst setup path leaves a port input buffer's head
+register, which its own clock gate clocks, and runs through about 0.27 ns of long wire and buffers back to the
+gate's enable, whose clock pin is about 90 ps earlier than the register's.
+
+Clocks and sdc were judged on the top for the first time, and both fail:
+
+.. code-block:: text
+
+   port_skew/func/SS/core_clk: 0.060062 ns (at most 0.05), g_port[3].u_port_in.input_valid/CLK at 1.253, mean 1.193; 55 of 1347 port registers over
+   port_skew/func/TT/core_clk: 0.057426 ns (at most 0.05); 18 of 1347 port registers over
+   port_skew/func/FF/core_clk: 0.055578 ns (at most 0.05); 15 of 1347 port registers over
+   slew/func/TT: 161.25 ps (at most 60), u_rsp_xbar.g_slice[0].u_stage.send_hit/CLK; 14 of 22627 pins over
+   input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 5 more: no [[timing.port]] gives input_ns
+   output_delay/func: scan_out[0], scan_out[1], scan_out[2] and 5 more: no [[timing.port]] gives output_ns
+
+The port registers' spread is the one that the input ports' diagnosis below found on the tree database, and the
+clock slew misses at TT were not traced. Both stand in a new pending row, clocks. The sdc misses were the
+configuration's, which gave the top's scan ports no budget in func mode. It now gives them the functional half
+cycle that the slice's configuration gives its own scan ports and that the top's functional constraints already
+set, and the layout is unchanged. The sdc check has not been run again with it.
+
+The timing audits behind clocks, sdc, constrained and exceptions ran one at a time, about 50 minutes each for
+shift, func and capture mode at SS. The run judged the ir and routing checks after them, and a run of those
+two checks alone was started beside it (``--only ir,routing --out build/signoff/nhr_top.ir_routing -j 2``)
+so that their figures would be known sooner. Both runs give the same IR drop:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 4044 s
+         fail drop/VDD: 2.3301 % (at most 1.8), 16.3 mV at u_slice3 (628.356, 276.297)
+         fail drop/VSS: 2.4004 % (at most 1.8), 16.8 mV at u_slice5 (266.34, 68.877)
+
+IR drop is top_t3's figure for figure, open under its row. The routing check of that run ended in an error,
+since the kernel killed its rule session for memory in the second of its two passes, and its other items pass
+(no open of 103,520 signal nets, no short, no net above M7, none outside the die). The rule check runs the
+router's check on the die in nine strips at one gcell grid and then again at a second, and its first pass found 159 markers, where detailed routing had ended with none. Most are end-of-line keep-out, end-of-line
+spacing, spacing and minimum width on M3 to M5, several at one spot, and 34 are corner spacing on M2 between
+spine cells and nets. 72 of them lie on the lines x = 182.93 um and y = 182.95 um, which points at the boundaries of the router's work
+regions, where the router's own last check may miss a marker. That is a reading of the coordinates, not a
+finding. The kit's deck passes the same GDS.
+
+The shift workload's power and IR drop were judged in a run of their own on the same database
+(``signoff run signoff/nhr_top_shift.toml --only power,ir -j 2``, with the same two ``-D`` settings):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1341 s
+   PASS  ir           2 of 2 items passed, 3229 s
+         drop/VDD: 0.33514 % (at most 1.8), 2.35 mV at wire27232 (364.878, 89.91)
+         drop/VSS: 0.32 % (at most 1.8), 2.24 mV at wire27232 (364.878, 89.64)
+   figures: power_mw=14.239
+
+Shift draws 14.24 mW at the top, 13.28 mW of it in the slices' macros at the slice's shift figure.
+
+The ECO's routing was tried again by hand beside the second run, with its stopping pin from the earlier try,
+at 6 threads and its own folder (``build/nhr_top_eco``). The kernel killed it for memory after 20 minutes in
+detailed routing, when it held 23 GB. The sign-off run was not touched.
 
 Hold at the input ports
 -----------------------
@@ -305,13 +377,15 @@ the cost of 15 ps of register-to-register hold at FF, and was not put into the f
 Not run or not ended
 --------------------
 
-- The ECO's routing was killed in its second try, so top_t10 has no database after the ECO, and the flow's
-  final, its flat timing and its sign-off on the ECO's database were not run. ``make gds-top`` starts again
-  from the ECO's routing, whose inputs (``5_1_test.odb``) are kept.
-- The full sign-off run's ir, routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record
-  checks had not ended after 3 hours 10 minutes, when the session had to end, so the run has no verdict. Its
-  timing audits run one mode and corner at a time, about 17 minutes each.
-- The shift workload's power and IR run (``signoff/nhr_top_shift.toml``) and ``check-ir`` were not run on this
-  database.
+- The ECO's routing was killed for memory in each of its tries beside a sign-off run, so top_t10 has no
+  database after the ECO, and the flow's final, its flat timing and its sign-off on the ECO's database were not
+  run. ``make gds-top`` starts again from the ECO's routing, whose inputs (``5_1_test.odb``) are kept. It needs
+  about 24 GB and cannot share this machine's 47 GB with a top sign-off run.
+- Neither full sign-off run ended, so the top has no verdict. In the second, routing, levels, goals, faults
+  and record had not ended after about 5 hours 30 minutes. The run of ir and routing alone judged ir, and its
+  routing rules ended in an error for memory. The record check will find no top figures in ``runs/signoff.csv`` until a full
+  run is made with ``--record``.
+- The sdc check was not run again after the top's scan ports got their functional budget.
+- The clock slew misses at TT and the routing check's markers were not traced to their cause.
 - The input ports' hold diagnosis ran on the tree and global-routing databases only, with the flow's
   constraints, and its driver move was tried in memory, not put into the flow.

@@ -100,9 +100,14 @@ and -26.7 ps of hold at FF after its repairs. The build folder survived into a s
 detailed routing ended with no marker after six rounds, and the routed top read -75.0 ps of setup at SS and
 -42.5 ps of hold at FF. The ECO's repairs ran, and its routing was killed for want of memory while a sign-off
 run ran beside it, so top_t10 has no database after the ECO. The routed database before the ECO was finished
-in a folder of its own (`TOP_FINAL_SOURCE`), and the first full sign-off run of the top since top_t3 ran on
-it. Eighteen of its checks pass, size, slack and electrical are open, and the rest had not ended when the
-session ended, so it has no verdict. Its project checks pass but for flat timing, which misses in every mode. The top is
+in a folder of its own (`TOP_FINAL_SOURCE`), and two full sign-off runs judged it, neither of which had
+ended when its session did, so the top has no verdict. In the second, 20 checks pass, size, slack, ir and
+electrical are open, and clocks and sdc, judged on the top for the first time, fail. Clocks misses on the
+spread of the port registers' clock arrivals and on 14 clock pins' slew at TT, which stand in a new pending row.
+Sdc missed only because the configuration gave the top's scan ports no functional budget, which it now does,
+and that check has not been run again. IR drop at the functional peak is open as in top_t3, and the shift
+workload's power (14.24 mW) and IR drop (0.34%) pass. Its project checks pass but for flat timing, which misses
+in every mode, and the IR target at 1.25 times power, which misses at the functional peak (3.39% against 3%). The top is
 now built on committed copies of the slice's views in `views/nhr_slice`, so that both levels can be built side
 by side, and the slice's sign-off run holds those copies equal to the ones it has just built.
 
@@ -136,12 +141,14 @@ run top_t3.
 | Top clock lines | balanced in func mode | 73.9 ps apart at SS, 32.7 ps at FF | top_t10, before the ECO |
 | Top hold buffers | under 8% of cell area | 3.73% in 7,053 buffers | top_t10, before the ECO |
 | Top global-route overflow | none | 0 after the tree | top_t9 |
-| Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 2.33% on VDD, 2.40% on VSS at the slices' own nodes, open | top_t3 |
-| Top router markers, DRC and LVS | none | 0 router markers, DRC and LVS pass | top_t10, before the ECO |
-| Top shift power and IR drop | 1.8% a rail | 14.1 mW, 0.34% | top_t3 |
+| Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 2.33% on VDD, 2.40% on VSS at the slices' own nodes, open | top_t10, before the ECO |
+| Top router markers, DRC and LVS | none | 0 markers at detailed routing's end, 159 in the first pass of sign-off's rule check, which then ended in an error for memory, open; DRC and LVS pass | top_t10, before the ECO |
+| Top shift power and IR drop | 1.8% a rail | 14.24 mW, 0.34% | top_t10, before the ECO |
 | Top flat timing, every mode | no negative slack | func -241.1 ps setup and -84.4 ps hold at SS, -57.9 ps hold at FF, shift -68.4 ps and capture -84.4 ps hold, open | top_t10, before the ECO |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | r6, again in top_t10 |
-| Top sign-off | SIGNOFF PASS | not signed off, 18 checks pass, size, slack and electrical open, see runs/top_t10.rst | top_t10, before the ECO |
+| IR drop of both levels at 1.25 times power | 3% | functional peak 3.39%, open; shift 0.43% | r6 and top_t10, before the ECO |
+| Top clock arrivals at port registers, clock slew | 50 ps from the mean, 60 ps at TT | 60.1 ps, 55 of 1,347 registers over at SS; 161.3 ps at 14 pins at TT, open | top_t10, before the ECO |
+| Top sign-off | SIGNOFF PASS | not signed off, no verdict, 20 checks pass, size, slack, electrical and ir open, clocks and sdc fail, see runs/top_t10.rst | top_t10, before the ECO |
 
 Figures at the macros rest on their typical-only Liberty and are estimates. Run records are in
 [runs/](runs/README.rst).
