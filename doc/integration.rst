@@ -21,15 +21,16 @@ die, so both directions of the port are registered at the block's north edge.
      - One 64-bit element word for each cycle with ``tbl_req_valid`` high, at word address
        ``tbl_req_addr``
    * - Credits
-     - At most one a cycle on ``tbl_credit``, and at most 32 granted in all, as the Interface page
-       gives
+     - At most one a cycle on ``tbl_credit``, within the limit that the Interface page gives
    * - Order
      - Read data in request order, at most one word a cycle, with no backpressure
    * - Round trip
-     - 30 cycles at the pins, which the walk budgets assume. A longer round trip lowers the walk rate
-       that the 32 walk contexts carry in proportion.
+     - 30 cycles at the pins, from the edge that raises ``tbl_req_valid`` to the edge at which the
+       resolver takes ``tbl_rsp_valid``, which the walk budgets assume. Any round trip of one cycle or
+       more works. A longer one lowers the walk rate that the 32 walk contexts carry in proportion.
    * - New words
-     - Once a read has returned a newly written word, every later read of that address returns it
+     - Once a read has returned a newly written word, every read of that address issued after
+       it returns it
    * - Reset
      - Resets with ``rst_n`` and grants its first credits no earlier than 32 cycles after ``rst_n``
        rises

@@ -45,10 +45,10 @@ Clocks and resets
 Pipeline ports
 --------------
 
-There are eight pipeline ports, ``p`` = 0 to 7. Each is a request channel and a response channel,
-both valid/ready. A transfer takes place on a rising edge of ``clk`` where valid and ready are both
-high. Port ``p`` uses bits ``[32p+31:32p]`` of a 32-bit field, ``[16p+15:16p]`` of a 16-bit field and
-so on.
+There are eight pipeline ports, ``p`` = 0 to 7. Each is a request channel and a response channel, both
+valid/ready. A transfer takes place on a rising edge of ``clk`` where valid and ready are both high. A
+request may be withdrawn, or its head and tag changed, until it is accepted. Port ``p`` uses bits
+``[32p+31:32p]`` of a 32-bit field, ``[16p+15:16p]`` of a 16-bit field and so on.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +80,10 @@ so on.
    * - ``pipe_rsp_ready[7:0]``
      - in
      - 1
-     - Response ready. Low stalls the port's responses without loss.
+     - Response ready. Low stalls the port's responses without loss. While it is low, a high
+       ``pipe_rsp_valid`` and its response stay unchanged. Once the port's response queue is full, the
+       slices' responses for the port wait and hold up those slices, and with them the other ports,
+       updates and ``FLUSH`` writes.
    * - ``pipe_rsp_tag[127:0]``
      - out
      - 16
@@ -160,7 +163,7 @@ The ingress computes ``H = mix(head)``, a bijective XOR network on 32 bits:
    H  = s3 ^ (s3 << 7)        (all shifts logical, results truncated to 32 bits)
 
 ``H[2:0]`` is the home slice, ``H[10:3]`` the set and ``H[31:11]`` the cache tag. The 29-bit key
-``H[31:3]`` names the head. The bucket of an element at table address ``a`` is ``mix(a)[19:11]``, 9
+``H[31:3]`` names the head. The bucket of an element at element address ``a`` is ``mix(a)[19:11]``, 9
 bits. Its low bit picks the back-pointer bank. These middle bits spread a compact table over all 512
 buckets, and they follow neither the home slice nor the set.
 
@@ -180,7 +183,7 @@ The table port reads the forwarding-table memory, which lies across the die.
      - A read of one 64-bit word. Registered.
    * - ``tbl_req_addr[31:0]``
      - out
-     - Word address of the read, ``TABLE_BASE`` plus the element address.
+     - Word address of the read, ``TABLE_BASE`` plus the element address, modulo 2^32.
    * - ``tbl_credit``
      - in
      - One credit a cycle while high.
@@ -192,9 +195,9 @@ The table port reads the forwarding-table memory, which lies across the die.
      - Read data, an element word.
 
 A read needs a credit. The resolver's credit counter clears in reset and counts ``tbl_credit`` pulses.
-The memory grants at most 32 credits in all, so at most 32 reads are outstanding. Read data return in
-request order with no backpressure, one word a cycle at most. The memory resets with ``rst_n`` and
-grants its first credits no earlier than 32 cycles after ``rst_n`` rises.
+Credits granted less reads answered never exceed 32, so at most 32 reads are outstanding. Read data
+return in request order with no backpressure, one word a cycle at most. The memory resets with ``rst_n``
+and grants its first credits no earlier than 32 cycles after ``rst_n`` rises.
 
 Element word
 ~~~~~~~~~~~~
@@ -315,7 +318,7 @@ ignored and completes without error, and a read of ``FLUSH`` returns 0.
      - WO
      - 
      - Writing 1 to bit 0 clears every slice's cache. The write completes once every slice has
-       cleared.
+       cleared. A write with bit 0 clear has no effect.
    * - 0x018
      - ``LAST_UPDATE``
      - RO
@@ -330,7 +333,7 @@ ignored and completes without error, and a read of ``FLUSH`` returns 0.
      - ``MISSES``
      - RO
      - 0
-     - Responses returned with status ``MISS``.
+     - Responses returned with status ``MISS``, counted as each leaves its port.
    * - 0x028
      - ``WALKS``
      - RO
@@ -350,7 +353,8 @@ ignored and completes without error, and a read of ``FLUSH`` returns 0.
      - ``WALK_ERRORS``
      - RO
      - 0
-     - Walks that ended with ``DEPTH_ERROR`` or ``KIND_ERROR``.
+     - Walks that ended with ``DEPTH_ERROR`` or ``KIND_ERROR``. A walk error that an update drops, so
+       that its walk restarts, is not counted.
    * - 0x038
      - ``WALK_PEAK``
      - RO
@@ -375,16 +379,17 @@ Resets
        keeps working, and its core registers answer with ``apb_pslverr`` while ``STATUS`` bit 0 reads
        1.
    * - ``presetn`` low
-     - The APB port restarts, and ``apb_pready`` stays low until the synchronizer releases. The core
-       keeps running with its configuration.
+     - The APB port restarts, and ``apb_pready`` stays low until the synchronizer releases. The APB
+       master resets with ``presetn`` and starts no access while ``presetn`` is low. The core keeps
+       running with its configuration.
    * - Both low
      - As both rows above, and ``TABLE_BASE`` and ``LAST_UPDATE`` take their reset values.
    * - First cycle after ``rst_n``'s reset ends
-     - ``pipe_req_ready`` may be high, and a request accepted in that cycle is served normally. An
-       update held on ``upd_valid`` is taken from that cycle on and acknowledged by a ``upd_ready``
-       pulse once it has taken effect, as at any other time. Walks wait for the memory's first
-       credits. Core registers answer with ``apb_pslverr`` until ``STATUS`` bit 0 falls, as Registers
-       gives.
+     - All eight ``pipe_req_ready`` rise together, fewer than 32 cycles after ``rst_n`` rises, and a
+       request accepted in that cycle is served normally. An update held on ``upd_valid`` is taken from
+       that cycle on and acknowledged by a ``upd_ready`` pulse once it has taken effect, as at any other
+       time. Walks wait for the memory's first credits. Core registers answer with ``apb_pslverr`` until
+       ``STATUS`` bit 0 falls, as Registers gives.
    * - First cycle after ``presetn``'s reset ends
      - An access that starts in that cycle is served normally.
 
@@ -450,11 +455,11 @@ reset. Where it says that the order or the outcome is free, either one is correc
    * - The first cycle after each reset
      - As the Resets table gives. A request held valid through the core reset is accepted when
        ``pipe_req_ready`` first rises. An update held on ``upd_valid`` through it is then taken and
-       acknowledged. An APB access that starts while ``presetn``'s synchronizer holds the port in
-       reset waits with ``apb_pready`` low and completes normally after the release.
+       acknowledged. An APB access that starts after ``presetn`` rises, while its synchronizer still
+       holds the port in reset, waits with ``apb_pready`` low and completes normally after the release.
    * - A core reset alone in mid-traffic
-     - A response or acknowledgment can still leave in the few cycles before the core domain enters
-       reset. After that, no request accepted earlier gets a response, no update taken earlier is
+     - A response or acknowledgment can still leave in the first seven cycles of ``clk`` after ``rst_n``
+       falls. After that, no request accepted earlier gets a response, no update taken earlier is
        acknowledged, and table reads in flight are abandoned. The table memory resets with ``rst_n``.
        The APB port keeps working, ``TABLE_BASE`` and ``LAST_UPDATE`` keep their values, and the
        counters and ``WALK_PEAK`` clear.

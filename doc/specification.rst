@@ -737,10 +737,10 @@ The budgets use this workload.
    * - Updates
      - One every 64 cycles
 
-The bench's workload run drives every port at full rate with one update every 64 cycles and the same
-round trip. It warms 64 hot heads a slice and mixes in cold heads to hold the misses near 3%, and it
-draws chains of 10% one element, 30% two, 40% three and 20% four (mean 2.7). Its hot set is therefore
-smaller than the stated one and its chains are deeper.
+The bench's workload run drives every port at full rate with one update every 64 cycles and a table
+round trip of 32 cycles at the pins. It warms 64 hot heads a slice and mixes in cold heads to hold the
+misses near 3%, and it draws chains of 10% one element, 30% two, 40% three and 20% four (mean 2.7). Its
+hot set is therefore smaller than the stated one and its chains are deeper.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
