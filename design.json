@@ -27,6 +27,7 @@
     "rtl/top/nhr_req_xbar_slice_queue.sv",
     "rtl/top/nhr_reset_ctrl.sv",
     "rtl/top/nhr_rsp_xbar.sv",
+    "rtl/top/nhr_rsp_xbar_port_queue.sv",
     "rtl/top/nhr_rsp_xbar_port_stage.sv",
     "rtl/top/nhr_rsp_xbar_slice_stage.sv",
     "rtl/top/nhr_top.sv",

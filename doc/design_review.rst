@@ -72,11 +72,13 @@ Bench runs are named by their plusarg name.
        lane. A miss response 130 cycles later finds no free cycle, and is dropped or holds the slice's
        hits past 12 cycles.
      - Serious
-     - Each port lands up to two responses a cycle into an 8-entry queue, hits ranked ahead of miss
-       responses, so a miss response takes the second slot. ``pipe_req_ready`` drops for one cycle when
-       a miss response lands, which frees an output cycle 10 cycles later. The plan's miss-response
-       holder a lane was replaced by the second slot (row S5).
-     - ``workload`` run (no lost tags), ``backpressure`` run
+     - Each port lands up to two responses a cycle, hits ranked ahead of miss responses, so a miss
+       response takes the second slot. Hits land in an 8-entry queue and miss responses in a 6-entry
+       holder, which sends only in cycles with no hit to send. ``pipe_req_ready`` drops for one cycle for
+       each response that waits at the port, which frees an output cycle 10 cycles later. The plan's
+       miss-response holder a lane was replaced by the second slot and the holder a port (row S5).
+     - ``workload`` run (no lost tags), ``backpressure`` run, ``miss_burst`` run (hits of a full-rate
+       stream while three and four lookups of one uncached head land as miss responses)
    * - R7
      - ``rst_n`` rises, the top leaves reset at cycle 2 and the slices at cycle 5. An update in the
        first cycle goes to slices still in reset and its done never comes, credits leak, and early
@@ -168,9 +170,9 @@ Bench runs are named by their plusarg name.
      - With each port's responses merged onto one lane, one landing a port a cycle, hashed random
        traffic saturated at 4.47 G/s against the goal of 6.5 G/s.
      - Serious
-     - Each port lands up to two responses a cycle into an 8-entry queue ahead of its output register,
-       with hits ranked ahead of miss responses. The crossbar keeps no miss-response holder and no
-       ageing.
+     - Each port lands up to two responses a cycle, hits into an 8-entry queue ahead of its output
+       register and miss responses into a 6-entry holder, with hits ranked ahead of miss responses. The
+       crossbar keeps no ageing.
      - ``random`` run, ``miss_burst`` run
    * - S6
      - The spine is sized by its crossing wires alone, 60 um. The top synthesizes to 85,126 cells of

@@ -64,7 +64,8 @@ request may be withdrawn, or its head and tag changed, until it is accepted. Por
    * - ``pipe_req_ready[7:0]``
      - out
      - 1
-     - Request ready. Registered. Low while the core domain is in reset.
+     - Request ready. Registered. Low while the core domain is in reset, and for one cycle for each
+       response that waits at the port.
    * - ``pipe_req_head[255:0]``
      - in
      - 32
@@ -81,7 +82,7 @@ request may be withdrawn, or its head and tag changed, until it is accepted. Por
      - in
      - 1
      - Response ready. Low stalls the port's responses without loss. While it is low, a high
-       ``pipe_rsp_valid`` and its response stay unchanged. Once the port's response queue is full, the
+       ``pipe_rsp_valid`` and its response stay unchanged. Once the port's response queue or miss holder is full, the
        slices' responses for the port wait and hold up those slices, and with them the other ports,
        updates and ``FLUSH`` writes.
    * - ``pipe_rsp_tag[127:0]``
@@ -102,10 +103,13 @@ You match them by the sequence tag.
 
 Hit latency is counted from the edge that accepts the request (cycle 0) to the edge that raises
 ``pipe_rsp_valid`` for its response. A response with status ``HIT`` takes 10 cycles when the home
-slice's request queue is empty, nothing waits ahead of it in the port's response queue and
-``pipe_rsp_ready`` is high. It takes 11 when a miss response lands ahead of it at the port. The limit
-is 12 cycles. A hit that queues behind other ports' requests at its home slice, or gives way there to a
-miss response (see Where requests meet), takes longer.
+slice's request queue is empty, no hit waits ahead of it in the port's response queue and
+``pipe_rsp_ready`` is high. Miss responses wait apart from hits at the port and leave only in cycles with
+no hit to send, so they never delay a hit. A hit that lands beside another delays the hits behind it by
+one cycle until the port has repaid that cycle (see Where requests meet). The limit is 12 cycles. A hit
+that queues behind other ports' requests at its home slice, or gives way there to a miss response, takes
+longer, and so does a hit behind three or more hits that land beside others at its port within ten
+cycles.
 
 Response status
 ~~~~~~~~~~~~~~~
@@ -432,11 +436,13 @@ reset. Where it says that the order or the outcome is free, either one is correc
    * - A hit and a miss response for one port
      - A port lands up to two responses a cycle. Among the responses offered to it in one cycle, hits
        rank ahead of miss responses, so a miss response takes a landing slot that no hit needs and
-       never displaces a hit. Responses that have landed leave the port in the order they landed, and
-       the order of two that land in one cycle is free. In the slice's response arbiter a hit goes ahead
-       of a miss response, but a miss response that has waited 16 cycles goes ahead of hits for one
-       cycle, and the hit that gives way leaves one cycle later. Every miss response leaves even under a
-       steady stream of hits.
+       never displaces a hit. At the port, hits leave in the order they landed, and the order of two
+       that land in one cycle is free. Miss responses wait in a six-entry holder and leave in their
+       order of landing, in cycles with no hit to send. For each response that waits at the port,
+       ``pipe_req_ready`` drops for one cycle, which leaves a free output cycle ten cycles later. In the
+       slice's response arbiter a hit goes ahead of a miss response, but a miss response that has
+       waited 16 cycles goes ahead of hits for one cycle, and the hit that gives way leaves one cycle
+       later. Every miss response leaves even under a steady stream of hits.
    * - Updates and ``FLUSH`` writes
      - The distributor takes one at a time in the order they arrive, and the order of two that arrive
        in one cycle is free. Each takes effect as if alone. A lookup accepted after a ``FLUSH`` write

@@ -74,7 +74,8 @@ Units
    * - top
      - ``nhr_rsp_xbar``
      - A response register and a two-entry wait buffer a slice at its column, and at each port up to
-       two landings a cycle into an 8-entry queue ahead of the output register
+       two landings a cycle, hits into an 8-entry queue ahead of the output register and miss
+       responses into a 6-entry holder beside it
    * - top
      - ``nhr_walk_engine``
      - ``WALK_CONTEXTS`` walk contexts, credit counter, table requests and responses, fill and error
@@ -222,21 +223,28 @@ for ever.
 
 At its column the response crossbar registers each slice's response in a two-entry buffer, and offers
 the older entry to its port in the next cycle, so the ranking starts from registers. From the column a
-winning response goes straight to its port. Each port lands up to two responses a cycle into an 8-entry
-queue ahead of its output register. A response that lands at an empty queue goes on to the output
-register in the same cycle, which gives back the cycle spent at the column. Among the
-responses offered to one port in a cycle, hits rank ahead of miss responses, and a rotating priority
-orders each group. A miss response therefore takes the second landing slot without displacing a hit.
-A port opens only the slots that its queue and output register can hold, so ``pipe_rsp_ready`` low
-stalls the port's responses without loss, and every ready is registered.
+winning response goes straight to its port. Each port lands up to two responses a cycle. Hits land in an
+8-entry queue ahead of the output register, and miss responses in a 6-entry holder beside it. A hit
+that lands at an empty queue goes on to the output register in the same cycle, which gives back the
+cycle spent at the column. Among the responses offered to one port in a cycle, hits rank ahead of miss
+responses, and a rotating priority orders each group. A miss response therefore takes the second
+landing slot without displacing a hit. The output register takes a miss response only in a cycle with
+no hit to send, so a miss response never delays a hit. A port opens only the slots that its queue,
+holder and output register can hold, so ``pipe_rsp_ready`` low stalls the port's responses without
+loss, and every ready is registered.
 
-When a miss response lands at a port, that port's ``nhr_port_in`` drops ``pipe_req_ready`` for one
-cycle, which leaves a free output cycle 10 cycles later, so the queue drains back.
+Each response that waits at a port, a miss response in the holder or a hit that landed beside another,
+is an output cycle owed to the hits behind it. That port's ``nhr_port_in`` drops ``pipe_req_ready`` for
+one cycle for each, counting the drops of the last eleven cycles, whose free output cycles are still
+on their way. Each drop leaves a free output cycle 10 cycles later, so the queue and the holder drain
+back. The holder keeps miss responses from adding to the cycles owed. Hits that waited at their home
+slice still do, and three or more of them landing beside others within ten cycles take a hit behind
+them past 12 cycles.
 
 This departs from the plan, which merged each port's responses onto one lane, one landing a cycle,
 with a one-entry miss-response holder a lane and the 16-cycle ageing at each lane merge. With one
 landing a port a cycle, hashed random traffic saturated at 4.47 G/s, below its goal. The crossbar keeps
-no holder and no ageing. The slice's response arbiter keeps the ageing.
+no ageing. The slice's response arbiter keeps the ageing.
 
 Back-pointer store and invalidation
 -----------------------------------

@@ -11,7 +11,7 @@ module nhr_port_in
   input  logic [HEAD_BITS-1:0] pipe_req_head,
   input  logic [SEQ_BITS-1:0]  pipe_req_tag,
 
-  input  logic                 miss_landed,
+  input  logic [3:0]           backlog,
   output logic                 accepted,
 
   output logic                 lane_valid,
@@ -43,6 +43,10 @@ module nhr_port_in
   logic                  second_load;
   logic                  head_clk;
   logic                  second_clk;
+  logic [9:0]            drop_history;
+  logic [3:0]            drops_recent;
+  logic [4:0]            drops_on_way;
+  logic                  repay;
 
   // Register the port
   assign accept = pipe_req_valid & pipe_req_ready;
@@ -101,19 +105,30 @@ module nhr_port_in
     buffer_second <= new_entry;
   end
 
+  // Count the ready drops still on their way
+  // A request refused in this cycle leaves a free output cycle 11 edges later, which is when the port
+  // stage's backlog shows it, so a drop counts for this cycle and the ten before.
+  assign drops_on_way = 5'(drops_recent) + 5'(~pipe_req_ready);
+  assign repay = 5'(backlog) > drops_on_way;
+
   // Register ready while there is room
-  // A miss response landing at this port costs one ready cycle, which leaves a free output slot ten cycles on.
+  // Each response waiting in the port's queue is a cycle owed to the hits behind it. Ready drops once
+  // for each, which leaves a free output cycle ten cycles on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
       buffer_valid <= 2'b00;
       pipe_req_ready <= 1'b0;
       accepted <= 1'b0;
+      drop_history <= '0;
+      drops_recent <= '0;
     end else begin
       input_valid <= input_valid_next;
       buffer_valid <= buffer_valid_next;
-      pipe_req_ready <= ~(input_valid_next & buffer_valid_next[1]) & ~miss_landed;
+      pipe_req_ready <= ~(input_valid_next & buffer_valid_next[1]) & ~repay;
       accepted <= accept;
+      drop_history <= {drop_history[8:0], ~pipe_req_ready};
+      drops_recent <= drops_recent + 4'(~pipe_req_ready) - 4'(drop_history[9]);
     end
   end
 

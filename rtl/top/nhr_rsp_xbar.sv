@@ -13,7 +13,7 @@ module nhr_rsp_xbar
   input  logic [NUM_SLICES*STATUS_BITS-1:0]   rsp_status,
   input  logic [NUM_SLICES*RESULT_BITS-1:0]   rsp_result,
 
-  output logic [NUM_PORTS-1:0]                miss_landed,
+  output logic [NUM_PORTS*4-1:0]              backlog,
   output logic [NUM_PORTS-1:0]                miss_returned,
 
   output logic [NUM_PORTS-1:0]                pipe_rsp_valid,
@@ -35,6 +35,8 @@ module nhr_rsp_xbar
   logic [NUM_SLICES*ENTRY_BITS-1:0] send_entry;
   logic [NUM_PORTS-1:0]             open_one;
   logic [NUM_PORTS-1:0]             open_two;
+  logic [NUM_PORTS-1:0]             miss_one;
+  logic [NUM_PORTS-1:0]             miss_two;
 
   // Rotate the slice priority
   always_ff @(posedge clk) begin
@@ -70,6 +72,8 @@ module nhr_rsp_xbar
       .priority_mask(priority_mask),
       .open_one(open_one),
       .open_two(open_two),
+      .miss_one(miss_one),
+      .miss_two(miss_two),
       .send_target(send_target[s]),
       .send_hit(send_hit[s]),
       .send_entry(send_entry[s*ENTRY_BITS +: ENTRY_BITS])
@@ -91,7 +95,9 @@ module nhr_rsp_xbar
       .send_entry(send_entry),
       .open_one(open_one[p]),
       .open_two(open_two[p]),
-      .miss_landed(miss_landed[p]),
+      .miss_one(miss_one[p]),
+      .miss_two(miss_two[p]),
+      .backlog(backlog[p*4 +: 4]),
       .miss_returned(miss_returned[p]),
       .pipe_rsp_valid(pipe_rsp_valid[p]),
       .pipe_rsp_ready(pipe_rsp_ready[p]),

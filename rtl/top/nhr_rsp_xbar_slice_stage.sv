@@ -24,6 +24,8 @@ module nhr_rsp_xbar_slice_stage
   input  logic [NUM_SLICES-1:0]           priority_mask,
   input  logic [NUM_PORTS-1:0]            open_one,
   input  logic [NUM_PORTS-1:0]            open_two,
+  input  logic [NUM_PORTS-1:0]            miss_one,
+  input  logic [NUM_PORTS-1:0]            miss_two,
 
   output logic [NUM_PORTS-1:0]            send_target,
   output logic                            send_hit,
@@ -47,6 +49,8 @@ module nhr_rsp_xbar_slice_stage
   logic                  miss_fits_two;
   logic                  open_one_here;
   logic                  open_two_here;
+  logic                  miss_one_here;
+  logic                  miss_two_here;
   logic                  hit_wins;
   logic                  miss_wins;
   logic                  win;
@@ -111,8 +115,10 @@ module nhr_rsp_xbar_slice_stage
   assign {miss_fits_one, miss_fits_two} = fits(ahead_of_miss);
   assign open_one_here = open_one[offer_port];
   assign open_two_here = open_two[offer_port];
+  assign miss_one_here = miss_one[offer_port];
+  assign miss_two_here = miss_two[offer_port];
   assign hit_wins = (hit_fits_one & open_one_here) | (hit_fits_two & open_two_here);
-  assign miss_wins = (miss_fits_one & open_one_here) | (miss_fits_two & open_two_here);
+  assign miss_wins = (miss_fits_one & open_one_here & miss_one_here) | (miss_fits_two & open_two_here & miss_two_here);
   assign win = offer_valid & (offer_hit ? hit_wins : miss_wins);
 
   // Hold incoming responses

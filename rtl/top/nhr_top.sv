@@ -66,7 +66,7 @@ module nhr_top
   logic [NUM_PORTS*SEQ_BITS-1:0]      lane_tag;
   logic [NUM_PORTS*COLUMNS-1:0]       lane_ready;
   logic [NUM_PORTS-1:0]               accepted;
-  logic [NUM_PORTS-1:0]               miss_landed;
+  logic [NUM_PORTS*4-1:0]             backlog;
   logic [NUM_PORTS-1:0]               miss_returned;
 
   // slice lookups and responses
@@ -168,7 +168,7 @@ module nhr_top
       .pipe_req_ready(pipe_req_ready[p]),
       .pipe_req_head(pipe_req_head[p*HEAD_BITS +: HEAD_BITS]),
       .pipe_req_tag(pipe_req_tag[p*SEQ_BITS +: SEQ_BITS]),
-      .miss_landed(miss_landed[p]),
+      .backlog(backlog[p*4 +: 4]),
       .accepted(accepted[p]),
       .lane_valid(lane_valid[p]),
       .lane_key(lane_key[p*KEY_BITS +: KEY_BITS]),
@@ -206,7 +206,7 @@ module nhr_top
     .rsp_port(rsp_port),
     .rsp_status(rsp_status),
     .rsp_result(rsp_result),
-    .miss_landed(miss_landed),
+    .backlog(backlog),
     .miss_returned(miss_returned),
     .pipe_rsp_valid(pipe_rsp_valid),
     .pipe_rsp_ready(pipe_rsp_ready),
