@@ -82,9 +82,9 @@ request may be withdrawn, or its head and tag changed, until it is accepted. Por
      - in
      - 1
      - Response ready. Low stalls the port's responses without loss. While it is low, a high
-       ``pipe_rsp_valid`` and its response stay unchanged. Once the port's response queue or miss holder is full, the
-       slices' responses for the port wait and hold up those slices, and with them the other ports,
-       updates and ``FLUSH`` writes.
+       ``pipe_rsp_valid`` and its response stay unchanged. Once the port's response queue or miss
+       holder is full, the slices' responses for the port wait and hold up those slices, and with them
+       the other ports, updates and ``FLUSH`` writes.
    * - ``pipe_rsp_tag[127:0]``
      - out
      - 16

@@ -35,6 +35,18 @@ def read_bumps(path):
     return bumps
 
 
+def closest_pair(bumps):
+    """The least distance between two bump centres of either rail, in um."""
+    centres = [(x, y) for net in NETS for _layer, x, y in bumps[net]]
+    least = None
+    for i, (x, y) in enumerate(centres):
+        for u, v in centres[i + 1:]:
+            distance = ((x - u) ** 2 + (y - v) ** 2) ** 0.5
+            if least is None or distance < least:
+                least = distance
+    return least
+
+
 def read_straps(block, net_name, layer):
     """The strap rectangles of a rail on a layer, in um."""
     net = block.findNet(net_name)
@@ -58,10 +70,17 @@ def main():
     parser.add_argument("bumps")
     parser.add_argument("output")
     parser.add_argument("--pad", type=float, default=16.0, help="pad width in um")
+    parser.add_argument("--pitch", type=float, default=50.0, help="least distance between two bumps in um")
     args = parser.parse_args()
 
-    _design, block = open_design(args.database)
+    # Hold every pair of bumps to the bump pitch
     bumps = read_bumps(args.bumps)
+    least = closest_pair(bumps)
+    if least is None or least < args.pitch - 0.001:
+        sys.exit(f"bump_pads: FAIL two bumps are {least} um apart, closer than the {args.pitch:g} um pitch")
+    print(f"bump_pads: {sum(len(bumps[net]) for net in NETS)} bumps, the closest two {least:.2f} um apart")
+
+    _design, block = open_design(args.database)
     half = args.pad / 2
     offsets = (-half / 2, 0.0, half / 2)
 

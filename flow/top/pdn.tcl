@@ -55,38 +55,38 @@ foreach net {VDD VSS} {
     dict set straps $net [lsort -unique -integer [dict get $straps $net]]
 }
 
-# Set the bumps on a grid of half the bump pitch, on the points where column k plus row j is even
-# Even columns carry VDD and odd ones VSS, so that each rail's bumps are one pitch apart in both directions and
-# the two rails stand half a pitch apart. Each bump sits on the strap of its rail nearest its column.
-set step [expr {round($bump_pitch / 2.0 * $dbu)}]
+# Set the bumps on a square grid of the bump pitch, the two rails in a checkerboard
+# Every bump is then a pitch or more from every other, and each rail's own bumps stand on a diagonal grid.
+# A bump's pad spans several straps of its rail, so the bump stays on its grid point.
+set step [expr {round($bump_pitch * $dbu)}]
+set pad [expr {round($bump_pad * $dbu)}]
 set die [$block getDieArea]
-set columns [expr {[$die dx] / $step}]
-set rows [expr {[$die dy] / $step}]
+set columns [expr {([$die dx] - $pad) / $step + 1}]
+set rows [expr {([$die dy] - $pad) / $step + 1}]
 set first_column [expr {[$die xMin] + ([$die dx] - ($columns - 1) * $step) / 2}]
 set first_row [expr {[$die yMin] + ([$die dy] - ($rows - 1) * $step) / 2}]
 set bumps {VDD {} VSS {}}
 for {set k 0} {$k < $columns} {incr k} {
     set column [expr {$first_column + $k * $step}]
     for {set j 0} {$j < $rows} {incr j} {
-        if {($k + $j) % 2} continue
-        set net [expr {$k % 2 ? "VSS" : "VDD"}]
-        set x [lindex [dict get $straps $net] 0]
+        set net [expr {($k + $j) % 2 ? "VSS" : "VDD"}]
+        set nearest [lindex [dict get $straps $net] 0]
         foreach strap [dict get $straps $net] {
-            if {abs($strap - $column) < abs($x - $column)} {
-                set x $strap
+            if {abs($strap - $column) < abs($nearest - $column)} {
+                set nearest $strap
             }
         }
-        if {abs($x - $column) > $step / 4} {
-            fail "bump at column $k, row $j has no $net strap within a quarter of the bump pitch"
+        if {abs($nearest - $column) > $pad / 2} {
+            fail "bump at column $k, row $j has no $net strap beneath its pad"
         }
         dict lappend bumps $net [format {["%s", %.3f, %.3f]} $supply_pin_layer \
-            [expr {double($x) / $dbu}] [expr {double($first_row + $j * $step) / $dbu}]]
+            [expr {double($column) / $dbu}] [expr {double($first_row + $j * $step) / $dbu}]]
     }
 }
 
 # Write the bumps as sign-off's power sources
 set sources [open $build/bumps.toml w]
-puts $sources "# Bumps of nhr_top on the $supply_pin_layer straps, each rail on a $bump_pitch um pitch"
+puts $sources "# Bumps of nhr_top on the $supply_pin_layer straps, $bump_pitch um apart, the two rails in a checkerboard"
 puts $sources "\[power\]"
 foreach net {VDD VSS} {
     puts $sources "sources.$net = \[\n    [join [dict get $bumps $net] ",\n    "],\n\]"

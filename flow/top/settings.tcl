@@ -54,6 +54,7 @@ set strap_offsets {0.3 0.513 2.0 1.0 1.0}
 set slice_power_layer M6
 set supply_pin_layer M9
 set bump_pitch 50.0
+set bump_pad 16.0
 
 # Placement
 set signal_layers M2-M7
