@@ -9,11 +9,10 @@ module nhr_rsp_xbar_port_queue
   input  logic                                  rst_n,
   input  logic                                  scan_en,
 
-  input  logic [NUM_SLICES-1:0]                 arrival,
-  input  logic [NUM_SLICES*(STATUS_BITS+SEQ_BITS+RESULT_BITS)-1:0] send_entry,
-  output logic                                  land_first,
-  output logic                                  land_last,
-  output logic [STATUS_BITS+SEQ_BITS+RESULT_BITS-1:0] first_entry,
+  input  logic                                  land_first,
+  input  logic                                  land_last,
+  input  logic [STATUS_BITS+SEQ_BITS+RESULT_BITS-1:0] first_entry,
+  input  logic [STATUS_BITS+SEQ_BITS+RESULT_BITS-1:0] last_entry,
 
   input  logic                                  ready,
   input  logic [1:0]                            read,
@@ -24,9 +23,6 @@ module nhr_rsp_xbar_port_queue
 
   localparam int ENTRY_BITS = STATUS_BITS + SEQ_BITS + RESULT_BITS;
 
-  logic [NUM_SLICES-1:0]   first_arrival;
-  logic [NUM_SLICES-1:0]   last_arrival;
-  logic [ENTRY_BITS-1:0]   last_entry;
   logic [DEPTH-1:0]        write_select;
   logic [DEPTH-1:0]        second_select;
   logic                    write_odd;
@@ -36,46 +32,6 @@ module nhr_rsp_xbar_port_queue
   logic [DEPTH-1:0]        entry_load;
   logic [DEPTH-1:0]        entry_clk;
   logic [ENTRY_BITS-1:0]   entry [DEPTH];
-
-  // Keep the lowest set bit
-  function automatic logic [NUM_SLICES-1:0] lowest_one(input logic [NUM_SLICES-1:0] bits);
-    logic [NUM_SLICES-1:0] below;
-    below[0] = 1'b0;
-    for (int i = 1; i < NUM_SLICES; i++) begin
-      below[i] = below[i-1] | bits[i-1];
-    end
-    return bits & ~below;
-  endfunction
-
-  // Keep the highest set bit
-  function automatic logic [NUM_SLICES-1:0] highest_one(input logic [NUM_SLICES-1:0] bits);
-    logic [NUM_SLICES-1:0] above;
-    above[NUM_SLICES-1] = 1'b0;
-    for (int i = NUM_SLICES - 2; i >= 0; i--) begin
-      above[i] = above[i+1] | bits[i+1];
-    end
-    return bits & ~above;
-  endfunction
-
-  // Order the arrivals
-  // The slice stages send no more than the two slots that were opened.
-  assign first_arrival = lowest_one(arrival);
-  assign last_arrival = highest_one(arrival);
-  assign land_first = (arrival != '0);
-  assign land_last = (first_arrival != last_arrival);
-
-  always_comb begin
-    first_entry = '0;
-    last_entry = '0;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      if (first_arrival[s]) begin
-        first_entry = first_entry | send_entry[s*ENTRY_BITS +: ENTRY_BITS];
-      end
-      if (last_arrival[s]) begin
-        last_entry = last_entry | send_entry[s*ENTRY_BITS +: ENTRY_BITS];
-      end
-    end
-  end
 
   // Land arrivals in adjacent entries
   // Adjacent entries alternate between two banks, so each entry has one data source.

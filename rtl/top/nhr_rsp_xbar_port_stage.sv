@@ -30,6 +30,15 @@ module nhr_rsp_xbar_port_stage
   localparam int COUNT_BITS = 4;
   localparam int CAPACITY = HIT_DEPTH + 1;
 
+  logic [NUM_SLICES-1:0]            first_arrival;
+  logic [NUM_SLICES-1:0]            last_arrival;
+  logic                             land_first;
+  logic                             land_last;
+  logic [ENTRY_BITS-1:0]            first_entry;
+  logic [ENTRY_BITS-1:0]            last_entry;
+  logic                             first_hit;
+  logic                             last_hit;
+
   logic                             hit_land_first;
   logic                             hit_land_last;
   logic [ENTRY_BITS-1:0]            hit_first_entry;
@@ -39,6 +48,7 @@ module nhr_rsp_xbar_port_stage
   logic [1:0]                       hit_read;
   logic                             miss_land_first;
   logic                             miss_land_last;
+  logic [ENTRY_BITS-1:0]            miss_first_entry;
   logic [ENTRY_BITS-1:0]            miss_head;
   logic [COUNT_BITS-1:0]            miss_count;
   logic [1:0][COUNT_BITS-1:0]       miss_count_next;
@@ -58,6 +68,57 @@ module nhr_rsp_xbar_port_stage
   logic                             miss_one_next;
   logic                             miss_two_next;
 
+  // Keep the lowest set bit
+  function automatic logic [NUM_SLICES-1:0] lowest_one(input logic [NUM_SLICES-1:0] bits);
+    logic [NUM_SLICES-1:0] below;
+    below[0] = 1'b0;
+    for (int i = 1; i < NUM_SLICES; i++) begin
+      below[i] = below[i-1] | bits[i-1];
+    end
+    return bits & ~below;
+  endfunction
+
+  // Keep the highest set bit
+  function automatic logic [NUM_SLICES-1:0] highest_one(input logic [NUM_SLICES-1:0] bits);
+    logic [NUM_SLICES-1:0] above;
+    above[NUM_SLICES-1] = 1'b0;
+    for (int i = NUM_SLICES - 2; i >= 0; i--) begin
+      above[i] = above[i+1] | bits[i+1];
+    end
+    return bits & ~above;
+  endfunction
+
+  // Order this port's arrivals
+  // The slice stages send no more than the two slots that were opened.
+  assign first_arrival = lowest_one(arrival);
+  assign last_arrival = highest_one(arrival);
+  assign land_first = (arrival != '0);
+  assign land_last = (first_arrival != last_arrival);
+  assign first_hit = (first_arrival & send_hit) != '0;
+  assign last_hit = (last_arrival & send_hit) != '0;
+
+  always_comb begin
+    first_entry = '0;
+    last_entry = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (first_arrival[s]) begin
+        first_entry = first_entry | send_entry[s*ENTRY_BITS +: ENTRY_BITS];
+      end
+      if (last_arrival[s]) begin
+        last_entry = last_entry | send_entry[s*ENTRY_BITS +: ENTRY_BITS];
+      end
+    end
+  end
+
+  // Sort the arrivals into hits and miss responses
+  // With one arrival the first and the last are the same response, so only the first lands.
+  assign hit_land_first = land_first & (first_hit | (land_last & last_hit));
+  assign hit_land_last = land_last & first_hit & last_hit;
+  assign hit_first_entry = first_hit ? first_entry : last_entry;
+  assign miss_land_first = land_first & (~first_hit | (land_last & ~last_hit));
+  assign miss_land_last = land_last & ~first_hit & ~last_hit;
+  assign miss_first_entry = first_hit ? last_entry : first_entry;
+
   // Queue hits and miss responses apart
   // Miss responses wait in a holder of their own and leave only in cycles with no hit to send, so they
   // never delay a hit. Each one waiting costs the port one request cycle (nhr_port_in), which frees the
@@ -69,11 +130,10 @@ module nhr_rsp_xbar_port_stage
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .arrival(arrival & send_hit),
-    .send_entry(send_entry),
     .land_first(hit_land_first),
     .land_last(hit_land_last),
     .first_entry(hit_first_entry),
+    .last_entry(last_entry),
     .ready(pipe_rsp_ready),
     .read(hit_read),
     .count(hit_count),
@@ -88,11 +148,10 @@ module nhr_rsp_xbar_port_stage
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .arrival(arrival & ~send_hit),
-    .send_entry(send_entry),
     .land_first(miss_land_first),
     .land_last(miss_land_last),
-    .first_entry(),
+    .first_entry(miss_first_entry),
+    .last_entry(last_entry),
     .ready(pipe_rsp_ready),
     .read(miss_read),
     .count(miss_count),
