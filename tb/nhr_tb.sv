@@ -1578,10 +1578,104 @@ module nhr_tb;
     end
   endtask
 
-  // A port holds eight hits with pipe_rsp_ready low, which leaves one of its nine
-  // places free. A miss response offered then must land in it and leave ninth,
-  // ahead of a hit that is sent only after the walk. The hit comes from the next
-  // lower slice, whose response would go first if both landed in one cycle.
+  // One port sends 200 lookups, one a cycle, of cached heads spread over seven
+  // slices. Stream cycles 21 onwards, counted from 0 at the first request, carry
+  // repeats of one uncached head of the eighth slice. They merge into one walk,
+  // so their miss responses land back to back amid the hits, and no hit may then
+  // pass 12 cycles.
+  task automatic stream_with_repeated_miss(input int port, input int miss_slice, input int repeats);
+    logic [31:0] head;
+    logic [31:0] stream [$];
+    logic [31:0] next_head;
+    int slices [$];
+    int slice;
+    int taken;
+    longint first_taken;
+    longint last_taken;
+    string miss_taken;
+    longint hits;
+
+    head = chains.make_head(miss_slice, 2, -2);
+    for (int s = 0; s < SLICES; s++) begin
+      if (s != miss_slice) begin
+        slices.push_back(s);
+      end
+    end
+
+    // Build the stream
+    taken = 0;
+    for (int i = 0; i < 200; i++) begin
+      if (i >= 21 && i < 21 + repeats) begin
+        stream.push_back(head);
+      end else begin
+        slice = slices[taken % slices.size()];
+        next_head = hot[slice][(taken / slices.size()) % hot[slice].size()];
+        stream.push_back(next_head);
+        expect_hit(next_head, 1'b1);
+        taken++;
+      end
+    end
+    $display("[%0d] miss_burst: port %0d sends 200 lookups, one a cycle, cached heads of seven slices and %0d of uncached head %08h of slice %0d",
+             cycle, port, repeats, head, miss_slice);
+
+    // Send the stream and note when the repeats are taken
+    board.watch_responses[head] = 0;
+    board.watch_misses[head] = 0;
+    board.max_hit_latency = 0;
+    board.hit_latency_limit = 12;
+    hits = board.status_count[HIT];
+    foreach (stream[i]) begin
+      send(port, stream[i]);
+    end
+    taken = 0;
+    first_taken = -1;
+    last_taken = -1;
+    miss_taken = "";
+    while (taken < stream.size()) begin
+      @(posedge clk);
+      if (pipe_req_valid[port] && pipe_req_ready[port]) begin
+        if (first_taken < 0) begin
+          first_taken = cycle;
+        end
+        if (pipe_req_head[32*port +: 32] == head) begin
+          miss_taken = {miss_taken, $sformatf(" %0d", cycle - first_taken)};
+        end
+        last_taken = cycle;
+        taken++;
+      end
+    end
+    wait_quiet("repeated miss in a stream", 2000);
+    board.hit_latency_limit = 0;
+    expect_hit('0, 1'b0);
+
+    // Check the merge and the statuses
+    $display("[%0d] miss_burst: 200 requests taken over %0d cycles, head %08h on stream cycles%s", cycle,
+             last_taken - first_taken + 1, head, miss_taken);
+    $display("[%0d] miss_burst: %0d hits took %0d cycles at most, %0d of %0d lookups of head %08h missed, %0d walks",
+             cycle, board.status_count[HIT] - hits, board.max_hit_latency, board.watch_misses[head], repeats, head,
+             chains.reads_of(head));
+    if (board.status_count[HIT] - hits != 200 - repeats) begin
+      fail($sformatf("miss_burst: %0d hits in a stream of %0d cached lookups", board.status_count[HIT] - hits,
+                     200 - repeats));
+    end
+    if (board.watch_responses[head] != repeats || board.watch_misses[head] != repeats) begin
+      fail($sformatf("miss_burst: %0d lookups of head %08h got %0d responses, %0d of them MISS", repeats, head,
+                     board.watch_responses[head], board.watch_misses[head]));
+    end
+    if (chains.reads_of(head) != 1) begin
+      fail($sformatf("miss_burst: %0d lookups of head %08h in one stream walked %0d times", repeats, head,
+                     chains.reads_of(head)));
+    end
+    board.watch_responses.delete(head);
+    board.watch_misses.delete(head);
+  endtask
+
+  // A port holds eight hits with pipe_rsp_ready low. A miss response offered then
+  // waits in the port's miss holder, and a hit sent only after the walk takes the
+  // ninth place of the hit queue. Once released, the nine hits leave back to back
+  // and the miss response leaves tenth, in the first cycle with no hit to send.
+  // The hit comes from the next lower slice, whose response would go first if
+  // both landed in one cycle.
   task automatic miss_in_last_slot(input int port, input int miss_slice, input int hit_slice);
     logic [31:0] miss_head;
     logic [31:0] hit_head;
@@ -1590,7 +1684,7 @@ module nhr_tb;
 
     miss_head = chains.make_head(miss_slice, 1, -2);
     hit_head = hot[hit_slice][0];
-    $display("[%0d] miss_burst: miss from slice %0d into the last free slot of port %0d, then a hit from slice %0d",
+    $display("[%0d] miss_burst: miss from slice %0d behind eight held hits at port %0d, then a hit from slice %0d",
              cycle, miss_slice, port, hit_slice);
 
     // Fill eight of the nine places
@@ -1628,8 +1722,8 @@ module nhr_tb;
         hit_place = i + 1;
       end
     end
-    if (miss_place != 9 || hit_place != 10) begin
-      fail($sformatf("miss_burst: port %0d: miss from slice %0d left in place %0d and the later hit in place %0d, 9 and 10 expected",
+    if (miss_place != 10 || hit_place != 9) begin
+      fail($sformatf("miss_burst: port %0d: miss from slice %0d left in place %0d and the later hit in place %0d, 10 and 9 expected",
                      port, miss_slice, miss_place, hit_place));
     end
   endtask
@@ -1710,6 +1804,8 @@ module nhr_tb;
     stream_and_miss(1, 1, 1'b0);
     stream_and_miss(2, 1, 1'b1);
     stream_and_landings();
+    stream_with_repeated_miss(5, 2, 3);
+    stream_with_repeated_miss(2, 6, 4);
     for (int s = 0; s < SLICES; s++) begin
       miss_in_last_slot(s, s, (s + SLICES - 1) % SLICES);
     end
@@ -2209,30 +2305,112 @@ module nhr_tb;
     print_summary();
   endtask
 
+  // Scan shift: the longest top chain's 6,804 flops, room for a chain 2% longer,
+  // and 256 bits compared at the longest delay searched
+  localparam int SCAN_SHIFTS = 7200;
+  localparam int SCAN_COMPARED = 256;
+
+  logic [7:0] scan_sent [SCAN_SHIFTS];
+  logic [7:0] scan_seen [SCAN_SHIFTS];
+
+  // The delay in shifts at which scan_out of a chain repeats its scan_in, or -1.
+  // A chain may end inverted, so the first compared bit sets the polarity and
+  // every later bit must keep it.
+  function automatic int chain_delay(input int chain, output bit inverted);
+    bit matched;
+    inverted = 1'b0;
+    for (int delay = 0; delay <= SCAN_SHIFTS - SCAN_COMPARED; delay++) begin
+      inverted = scan_seen[delay][chain] ^ scan_sent[0][chain];
+      matched = 1'b1;
+      for (int n = delay + 1; n < SCAN_SHIFTS && matched; n++) begin
+        matched = (scan_seen[n][chain] ^ inverted) == scan_sent[n - delay][chain];
+      end
+      if (matched) begin
+        return delay;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Check that the shifted pattern came through every chain
+  task automatic check_scan_out();
+    bit toggled [8];
+    bit any_high;
+    bit any_toggled;
+    bit inverted;
+    int delay;
+
+    any_high = 1'b0;
+    any_toggled = 1'b0;
+    for (int chain = 0; chain < 8; chain++) begin
+      toggled[chain] = 1'b0;
+      for (int n = 0; n < SCAN_SHIFTS; n++) begin
+        toggled[chain] |= scan_seen[n][chain] != scan_seen[0][chain];
+        any_high |= scan_seen[n][chain];
+      end
+      any_toggled |= toggled[chain];
+    end
+    if (!any_toggled && !any_high) begin
+      $display("[%0d] shift: every scan_out stayed 0 for the whole shift, so this view's chains are not stitched and no pattern was checked",
+               cycle);
+      return;
+    end
+
+    // Find each chain's delay
+    for (int chain = 0; chain < 8; chain++) begin
+      if (!toggled[chain]) begin
+        fail($sformatf("shift: scan_out[%0d] stayed %0d for the whole shift, although not every scan_out stayed 0",
+                       chain, scan_seen[0][chain]));
+        continue;
+      end
+      delay = chain_delay(chain, inverted);
+      if (delay < 0) begin
+        fail($sformatf("shift: scan_out[%0d] toggles but follows scan_in[%0d] at no delay up to %0d shifts", chain,
+                       chain, SCAN_SHIFTS - SCAN_COMPARED));
+      end else begin
+        $display("[%0d] shift: chain %0d, scan_out follows scan_in %0d shifts later (%0d flops), %0s, %0d bits compared",
+                 cycle, chain, delay, delay + 1, inverted ? "inverted" : "not inverted", SCAN_SHIFTS - delay);
+      end
+    end
+  endtask
+
   task automatic test_shift();
     real start;
     chains.build_pools(16, 8, 4);
     fill_hot(2, -2);
 
-    // shift with random scan data
-    clk_half_ns = 0.625;
+    // Capture once in test mode, with the modes set while clk is low
+    // The edge loads phase 0 into the phase ring, which has no reset and is not
+    // scanned, and clocks every flop whose gate is open. pclk is not used in the
+    // test modes and stays stopped.
+    clk_half_ns = 2.5;
+    pclk_running = 1'b0;
     test_mode = 1'b1;
-    scan_en = 1'b1;
+    scan_en = 1'b0;
     rst_n = 1'b1;
     presetn = 1'b1;
+    @(posedge clk);
     @(negedge clk);
+    $display("[%0d] shift: one capture edge in test mode", cycle);
+
+    // Shift random scan data, one bit a chain for each four tester cycles
+    // Pulses 0 to 3 of each shift are phases 0 to 3, so every flop shifts once.
+    scan_en = 1'b1;
+    clk_half_ns = 0.625;
     start = $realtime;
-    $display("[%0d] shift: 400 cycles at 1.25 ns with random scan data", cycle);
-    repeat (400) begin
-      @(negedge clk);
+    $display("[%0d] shift: %0d shifts of four phases at 1.25 ns with random scan data", cycle, SCAN_SHIFTS);
+    for (int n = 0; n < SCAN_SHIFTS; n++) begin
       scan_in = 8'($urandom);
+      scan_sent[n] = scan_in;
+      repeat (4) @(negedge clk);
+      scan_seen[n] = scan_out;
     end
     $display("FIGURE shift_start_ns %.1f", start);
     $display("FIGURE shift_end_ns %.1f", $realtime);
+    check_scan_out();
 
     // In the test modes the APB flops run on the top's phase 0 line, so with
     // pclk stopped an APB reset and an ID read still complete in capture mode.
-    @(negedge clk);
     scan_en = 1'b0;
     clk_half_ns = 2.5;
     pclk_running = 1'b0;
@@ -2243,11 +2421,13 @@ module nhr_tb;
     @(negedge clk);
     presetn = 1'b1;
     apb_expect(REG_ID, ID_VALUE, "ID in capture mode with pclk stopped");
-    pclk_running = 1'b1;
 
     // back to functional mode while clk is low
+    // pclk restarts only after the APB clock mux has switched, because the mux's
+    // select may change only while both of its clocks are stopped.
     @(negedge clk);
     test_mode = 1'b0;
+    pclk_running = 1'b1;
     scan_in = '0;
     clk_half_ns = period_ns / 2.0;
     @(negedge clk);

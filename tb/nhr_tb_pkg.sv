@@ -522,6 +522,8 @@ package nhr_tb_pkg;
     longint slice_last_miss [SLICES];
     longint first_accept_cycle;
     bit must_hit [logic [31:0]];
+    int watch_responses [logic [31:0]];
+    int watch_misses [logic [31:0]];
 
     function new();
       accepted_total = 0;
@@ -610,6 +612,12 @@ package nhr_tb_pkg;
       end
       if (status == MISS) begin
         slice_last_miss[slice] = now;
+      end
+      if (watch_responses.exists(entry.head)) begin
+        watch_responses[entry.head]++;
+        if (status == MISS) begin
+          watch_misses[entry.head]++;
+        end
       end
       if (now >= window_start && now < window_end) begin
         window_responses++;
