@@ -1,5 +1,4 @@
 # nhr_slice: what the configurations of both workloads share
-design = "designs/nhr_slice.json"
 patience = 4
 
 [files]

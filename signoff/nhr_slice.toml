@@ -1,5 +1,6 @@
 # nhr_slice: the hardened slice, placed eight times under nhr_top, with the functional peak's power
 include = ["signoff/nhr_slice.limits.toml", "signoff/nhr_slice.common.toml", "signoff/power.toml", "signoff/power_macros.toml"]
+design = "designs/nhr_slice.json"
 
 # The committed views that the top is built on, against those of this run's slice
 [[rebuilt]]

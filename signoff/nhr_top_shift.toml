@@ -10,9 +10,8 @@ top_gds = "build/nhr_top/final.gds"
 slice_report = "build/signoff/nhr_slice_shift/report.json"
 shift_period_ns = "1.25"
 
-# Each slice copy's power in shift, from the slice's own shift run (1.6555 mW in run r6)
-# Sign-off did not take the slices' power from that run's report, which ends PARTIAL since it judges power and
-# IR drop alone, and counted them with none: 0.83 mW for the whole top in run top_t3.
+# Each slice copy's power in shift, from the slice's own shift run of random data through its chains
+# Sign-off does not take the slices' power from that run's report, which ends PARTIAL since it judges power and
+# IR drop alone, so the figure is given here: 9.677 mW in run top_t11.
 [power]
-macro_mw.nhr_slice = 1.66
-
+macro_mw.nhr_slice = 9.68
