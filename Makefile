@@ -85,6 +85,7 @@ ci-slice-flow:
 ci-top-early:
 	$(call ci_step,top-synth,$(MAKE) --no-print-directory synth-top)
 	$(call ci_step,top-early,signoff run signoff/nhr_top.toml --early build/nhr_top/synth.v -j $(JOBS) --out $(OUT)/nhr_top.early)
+	$(call ci_step,top-bumps-cases,$(MAKE) --no-print-directory check-bumps-cases)
 
 # Copy the layout pictures into the documents, scaled down
 images: build/nhr_slice/3_place.png
@@ -96,9 +97,9 @@ images: build/nhr_slice/3_place.png
 	if [ -f build/nhr_slice/final.png ]; then convert build/nhr_slice/final.png -resize 640x doc/images/nhr_slice_route.png; fi
 
 # Sign off from a clean checkout, outside CI
-# Both levels are built to GDS first, side by side, the top from the committed slice views. After that every check runs even
-# when another has failed, so that one run of several hours shows every failure, and the target fails at the end if
-# any did. The main runs must end in SIGNOFF PASS. The shift runs judge power and IR drop alone, and end in
+# Both levels are built to GDS first, side by side, the top from the committed slice views, then the top's views.
+# After that every check runs even when another has failed, so that one run of several hours shows every failure, and
+# the target fails at the end if any did. The main runs must end in SIGNOFF PASS. The shift runs judge power and IR drop alone, and end in
 # SIGNOFF PARTIAL with nothing open or failed.
 SIGNOFF_LOG := $(BUILD)/signoff_checks
 signoff_verdict = signoff run $(1) -j $(JOBS) 2>&1 \
@@ -110,6 +111,7 @@ signoff:
 	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
 	signoff lock
 	$(MAKE) --no-print-directory -j 2 gds-slice abstract-slice gds-top bumps-top
+	$(MAKE) --no-print-directory views-top
 	$(call ci_step,slice,$(call signoff_verdict,signoff/nhr_slice.toml --out $(OUT)/nhr_slice))
 	$(call ci_step,slice-shift,$(call signoff_verdict,signoff/nhr_slice_shift.toml --only power$(comma)ir --out $(OUT)/nhr_slice_shift))
 	$(call ci_step,top,$(call signoff_verdict,signoff/nhr_top.toml --out $(OUT)/nhr_top))
@@ -134,5 +136,8 @@ signoff:
 	$(call ci_step,check-reset-values-cases,$(MAKE) --no-print-directory check-reset-values-cases)
 	$(call ci_step,reset-xsim,$(MAKE) --no-print-directory reset-xsim)
 	$(call ci_step,reset-xsim-cases,$(MAKE) --no-print-directory reset-xsim-cases)
+	$(call ci_step,check-abstract-top-cases,$(MAKE) --no-print-directory check-abstract-top-cases)
+	$(call ci_step,test-pins-timing,$(MAKE) --no-print-directory test-pins-timing)
+	$(call ci_step,test-pins-timing-cases,$(MAKE) --no-print-directory test-pins-timing-cases)
 	@echo "signoff: $$(grep -c '^pass' $(SIGNOFF_LOG)/results) passed, $$(grep -c '^fail' $(SIGNOFF_LOG)/results) failed"
 	@! grep '^fail' $(SIGNOFF_LOG)/results

@@ -111,6 +111,42 @@ map gives the flops of every chain in order and the phase of each segment. Rando
 nearly every flop, so shift may draw more current than the functional peak. The IR report for shift
 gives the figure.
 
+Timing of scan_en and test_mode
+-------------------------------
+
+After you change ``scan_en`` or ``test_mode`` with ``clk`` held low, keep ``clk`` low for at least the time in
+the table before its next rising edge. The time counts from the change at the pin to the rising edge at ``clk``.
+It is the change's delay to the slowest endpoint, plus that endpoint's setup time and 30 ps of uncertainty, less
+the delay of the clock from ``clk`` to the endpoint. The endpoints are the scan enables of the flops, the enables
+and test enables of the clock gates, the phase ring, the slices' ``scan_en`` pins and the select of the APB clock
+mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Least time with ``clk`` low after a change, at SS
+     - Budget
+   * - ``nhr_slice``, at its own pins
+     - 169.9 ps after a change of ``scan_en``, its only test pin, on the slice's final database, whose views
+       equal the committed ones
+     - 500 ps
+   * - ``nhr_top``
+     - Measured on the top's final database by ``make test-pins-timing-top``
+     - 2 ns
+
+Every sign-off mode holds both pins by case analysis, so sign-off does not time these paths.
+``make test-pins-timing-slice`` and ``make test-pins-timing-top`` time them on each level's final database and
+its extracted parasitics, in shift and capture mode without that case analysis, and give the worse of the two
+modes. A check fails when a pin reaches an endpoint that no path times, or when the time is over the budget.
+The budgets are the bounds that each level's flow constraints give these pins, and so the bounds that its
+timing repair works to. The slice's give ``scan_en`` half the core cycle like every input, and the top's give
+both pins a whole period ahead of the edge. Every endpoint counts as taken by the first edge after the change,
+as in capture mode. In shift mode a slice column on a later phase takes a later pulse, so there the time is an
+upper bound.
+``make test-pins-timing-cases`` runs the check on the bad inputs in ``tests/cases``, a budget below the
+measured time and ``scan_en`` held by case analysis again, and passes only when both are rejected.
+
 Placement and power
 -------------------
 
@@ -292,37 +328,68 @@ Two bad cases are rejected. With the reset of the miss queue's used count remove
 Hand-off views
 --------------
 
-The flow builds these views for both levels from a clean checkout. Only the chain and phase map is kept
-in the repository, as ``doc/scan_map.txt``, which ``make scan-map-top`` writes from the top's chain map.
+The flow builds these views of both levels from a clean checkout, each from the level's final database. The
+table gives the make target that writes each view and the files it writes. The run that delivers the top's views
+is the one that the table of targets in the Status section of *Brindisi-NHR next-hop resolver* names for the top.
+Only the chain and phase map is kept in the repository, as ``doc/scan_map.txt``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Content
+     - Slice
+     - Top
    * - GDS
-     - Layout of each level. The kit has no layout for the SRAM macros, so they appear as abstracts.
+     - Layout. The kit has no layout for the SRAM macros, so they appear as abstracts. The top's holds the
+       slice's layout.
+     - ``make gds-slice``, ``build/nhr_slice/final.gds``
+     - ``make gds-top``, ``build/nhr_top/final.gds``
    * - LEF
-     - Abstract of each level, with pins, obstructions and the power pins
+     - Abstract with the pins, the power pins and obstructions over every layer that the level draws on
+     - ``make abstract-slice``, ``build/nhr_slice/nhr_slice.lef``
+     - ``make views-top``, ``build/nhr_top/nhr_top.lef``
    * - Liberty
-     - Timing model of the slice in functional mode at SS, TT and FF, each written in a session of its own
+     - Timing model in functional mode at SS, TT and FF, each written in a session of its own
+     - ``make abstract-slice``, ``build/nhr_slice/nhr_slice_slow.lib``, ``nhr_slice_typical.lib`` and
+       ``nhr_slice_fast.lib``
+     - ``make views-top``, ``build/nhr_top/nhr_top_slow.lib``, ``nhr_top_typical.lib`` and
+       ``nhr_top_fast.lib``
    * - Netlist
-     - Verilog gate netlist after routing, with scan inserted
+     - Verilog gate netlist after routing and fill, with scan inserted
+     - ``make final-slice``, ``build/nhr_slice/final.v``
+     - ``make final-top``, ``build/nhr_top/final.v``
    * - SPEF
-     - Extracted parasitics at each corner
+     - Parasitics extracted from the final layout, one file that every corner reads
+     - ``make final-slice``, ``build/nhr_slice/final.spef``
+     - ``make final-top``, ``build/nhr_top/final.spef``
    * - SDC
      - One a mode: ``func``, ``shift`` and ``capture``
+     - Committed in ``constraints/nhr_slice``
+     - Committed in ``constraints/nhr_top``
    * - Pin order
-     - Position and layer of every pin of each level
+     - Position and layer of every pin
+     - ``make floorplan-slice``, ``build/nhr_slice/pin_order.txt``
+     - ``make floorplan-top``, ``build/nhr_top/pin_order.txt``
    * - Chain and phase map
-     - Every chain's flops in order, the phase of each segment and the lockup latches
+     - Every chain's flops in order. The top's also gives the phase of each segment and the lockup latches.
+     - ``make scan-slice``, ``build/nhr_slice/scan_chains.txt``
+     - ``make views-top``, ``build/nhr_top/scan_map.txt``, which ``make scan-map-top`` copies to
+       ``doc/scan_map.txt``
    * - IR reports
-     - Static IR drop of each level in the functional and shift workloads
+     - Static IR drop in the functional and shift workloads
+     - ``make signoff``, ``build/signoff/nhr_slice`` and ``build/signoff/nhr_slice_shift``
+     - ``make signoff``, ``build/signoff/nhr_top`` and ``build/signoff/nhr_top_shift``
    * - Hold reports
-     - Hold in every mode at SS and FF, with the hold-buffer area of each level
+     - Hold in every mode at SS and FF, and the hold-buffer area
+     - ``make signoff``, ``build/signoff/nhr_slice``, and ``make check-targets``
+     - ``make signoff``, ``build/signoff/nhr_top``, and ``make check-targets``
 
 The SRAM macros' Liberty is typical only. Every timing figure through them is an estimate, and so is
-every view that rests on it. The slice's LEF and Liberty views are written from the routed slice and its
-extracted parasitics, from an SDC without a driving cell on the clock port. The top's GDS, netlist and
-SPEF come from run top_t2, which was built on the views of slice run eco1, before the slice's present
-power grid and clock tree.
+every view that rests on it. The LEF and Liberty views of both levels are written from the final database
+and its extracted parasitics, from an SDC without a driving cell on the clock port, and the top's Liberty
+views read the committed slice views of the same corner. ``make views-top`` checks the top's abstract against
+its database, every pin with its layer, shapes and edge, and the core barred on every layer that the flow draws
+on. It writes the top's chain and phase map only once the chain check has traced every chain of the final
+database in the map's order, parities and phases. The top's sign-off run holds ``doc/scan_map.txt`` equal to
+that map.

@@ -64,6 +64,15 @@ bumps-top: signoff/nhr_top.bumps.toml
 signoff/nhr_top.bumps.toml: $(TOP)/2_pdn.odb flow/top/bump_pads.py
 	$(TOP_ENV) $(TOP_OPENROAD_PYTHON) flow/top/bump_pads.py $< $(TOP)/bumps.toml $@
 
+# Reject bumps closer than the pitch before the database is read
+.PHONY: check-bumps-cases
+check-bumps-cases:
+	@if $(TOP_OPENROAD_PYTHON) flow/top/bump_pads.py no_database.odb tests/cases/bumps_too_close.toml /dev/null \
+		> $(BUILD)/bumps_case.log 2>&1; then cat $(BUILD)/bumps_case.log; echo "check-bumps-cases: not rejected"; exit 1; fi
+	@grep -q "closer than" $(BUILD)/bumps_case.log \
+		|| { cat $(BUILD)/bumps_case.log; echo "check-bumps-cases: rejected for another reason"; exit 1; }
+	@echo "check-bumps-cases: tests/cases/bumps_too_close.toml rejected"
+
 # Placement
 $(TOP)/global_place.stamp: FORCE | $(TOP)/2_pdn.odb
 	@$(STAMP) $@ $(TOP)/2_pdn.odb $(TOP_SLICE_LIB) flow/top/global_place.tcl $(TOP_SDC) $(TOP_SETTINGS) \
@@ -104,9 +113,21 @@ $(TOP)/scan_chains.txt $(TOP)/4_scan.v: $(TOP)/4_scan.odb
 TOP_CHAIN_MAP := $(TOP)/scan_chains_ordered.txt
 $(TOP_CHAIN_MAP): $(TOP)/4_cts.odb
 
-# Chain and phase map, committed
-doc/scan_map.txt: $(TOP_CHAIN_MAP) flow/top/scan_map.py
-	$(FLOW_PYTHON) flow/top/scan_map.py $< $@
+# Chain and phase map of the final database, written into the build folder and copied to the committed one
+# Stages after the tree stage add only repeaters on the scan links. The map is written once the chain check has
+# traced every chain of the final database through its elements in the map's order, parities and phases.
+TOP_SCAN_MAP := $(TOP)/scan_map.txt
+$(TOP_SCAN_MAP): $(TOP)/final.odb $(TOP_CHAIN_MAP) $(TOP_SLICE_CHAINS) flow/top/scan_map.py scripts/check_top_chains.py
+	@$(TOP_OPENROAD_PYTHON) scripts/check_top_chains.py $< $(TOP_CHAIN_MAP) $(TOP_SLICE_CHAINS) > $(TOP)/scan_map_chains.log \
+		2>&1 || true; cat $(TOP)/scan_map_chains.log
+	@for item in coverage ends parity phases; do \
+		grep -q "^PASS $$item:" $(TOP)/scan_map_chains.log \
+			|| { echo "scan map: $< does not pass the chain check's $$item item"; exit 1; }; \
+	done
+	$(FLOW_PYTHON) flow/top/scan_map.py $(TOP_CHAIN_MAP) $@
+
+doc/scan_map.txt: $(TOP_SCAN_MAP)
+	cp $< $@
 
 # Chain checks, on the database named or the tree stage's
 TOP_CHAINS_DB ?= $(TOP)/4_cts.odb
@@ -271,4 +292,104 @@ check-top-stream-cases: $(TOP)/final.gds
 			cat $(TOP)/check_case.log; echo "check-top-stream-cases: $$case was not rejected"; exit 1; \
 		fi; \
 		echo "check-top-stream-cases: $$(tail -1 $(TOP)/check_case.log | sed 's/check_stream: //') ($$case)"; \
+	done
+
+# Hand-off views of the top: abstract, and a timing view a corner from the final database and its parasitics
+# The abstract is written by the slice's script and checked against the database, every pin and edge and the core
+# barred on each layer that the flow draws on. Each timing view reads the slice's view of its corner and the top's
+# functional constraints without drivers, loads or margins, in a session of its own.
+TOP_VIEW_SOURCE ?= $(TOP)/final.odb
+TOP_VIEW_SPEF ?= $(TOP)/final.spef
+TOP_VIEW_ENV = $(TOP_ENV) VIEW_SOURCE=$(TOP_VIEW_SOURCE) VIEW_SPEF=$(TOP_VIEW_SPEF) VIEW_SDC=constraints/nhr_top/abstract.sdc
+TOP_VIEWS := $(TOP)/nhr_top.lef $(TOP)/nhr_top_slow.lib $(TOP)/nhr_top_typical.lib $(TOP)/nhr_top_fast.lib
+.PHONY: views-top check-abstract-top check-abstract-top-cases
+views-top: $(TOP_VIEWS) $(TOP_SCAN_MAP)
+
+$(TOP)/views.stamp: FORCE | $(TOP_VIEW_SOURCE)
+	@$(STAMP) $@ $(TOP_VIEW_SOURCE) $(TOP_VIEW_SPEF) $(TOP_SLICE_VIEW_DIR)/nhr_slice_slow.lib \
+		$(TOP_SLICE_VIEW_DIR)/nhr_slice_typical.lib $(TOP_SLICE_VIEW_DIR)/nhr_slice_fast.lib flow/slice/abstract.tcl \
+		flow/slice/check_abstract.py flow/top/check_abstract.py flow/top/timing_model.tcl constraints/nhr_top/abstract.sdc \
+		constraints/nhr_top/func.sdc $(TOP_SETTINGS)
+
+$(TOP)/nhr_top.lef: $(TOP)/views.stamp
+	$(TOP_VIEW_ENV) VIEW_LEF=$@ $(call TOP_TIME,abstract_lef) $(TOP_OPENROAD) -log $(TOP)/abstract_lef.log flow/slice/abstract.tcl
+	$(TOP_ENV) $(TOP_OPENROAD_PYTHON) flow/top/check_abstract.py $(TOP_VIEW_SOURCE) $@ || { rm -f $@; exit 1; }
+
+$(TOP)/nhr_top_slow.lib: $(TOP)/views.stamp
+	$(TOP_VIEW_ENV) VIEW_CORNER=SS VIEW_LIB=$@ VIEW_BLOCK_LIB=$(TOP_SLICE_VIEW_DIR)/nhr_slice_slow.lib \
+		$(call TOP_TIME,timing_model_slow) $(TOP_OPENROAD) -log $(TOP)/timing_model_slow.log flow/top/timing_model.tcl
+
+$(TOP)/nhr_top_typical.lib: $(TOP)/views.stamp
+	$(TOP_VIEW_ENV) VIEW_CORNER=TT VIEW_LIB=$@ VIEW_BLOCK_LIB=$(TOP_SLICE_VIEW_DIR)/nhr_slice_typical.lib \
+		$(call TOP_TIME,timing_model_typical) $(TOP_OPENROAD) -log $(TOP)/timing_model_typical.log flow/top/timing_model.tcl
+
+$(TOP)/nhr_top_fast.lib: $(TOP)/views.stamp
+	$(TOP_VIEW_ENV) VIEW_CORNER=FF VIEW_LIB=$@ VIEW_BLOCK_LIB=$(TOP_SLICE_VIEW_DIR)/nhr_slice_fast.lib \
+		$(call TOP_TIME,timing_model_fast) $(TOP_OPENROAD) -log $(TOP)/timing_model_fast.log flow/top/timing_model.tcl
+
+# Abstract check, again on the written abstract and on bad copies of it
+check-abstract-top: $(TOP)/nhr_top.lef
+	$(TOP_ENV) $(TOP_OPENROAD_PYTHON) flow/top/check_abstract.py $(TOP_VIEW_SOURCE) $<
+
+check-abstract-top-cases: $(TOP)/nhr_top.lef
+	@for case in tests/cases/abstract_*.py; do \
+		if $(TOP_ENV) $(TOP_OPENROAD_PYTHON) flow/top/check_abstract.py $(TOP_VIEW_SOURCE) $< --case $$case \
+			> $(TOP)/check_case.log 2>&1; then \
+			cat $(TOP)/check_case.log; echo "check-abstract-top-cases: $$case was not rejected"; exit 1; \
+		fi; \
+		echo "check-abstract-top-cases: $$(grep -m1 'check_abstract: FAIL' $(TOP)/check_case.log \
+			| sed 's/check_abstract: FAIL //'), rejected ($$case)"; \
+	done
+
+# Timing of scan_en and test_mode on each level's final database, one mode a session at SS
+# Case analysis holds both pins in every sign-off mode, so these sessions time them in shift and capture mode
+# without it. Each gives the least time that clk must stay low after a change of either pin. The budgets are the
+# flow's own bounds: the slice gives scan_en the half cycle of every input, and the top's layout constraints give
+# both pins a whole period ahead of the edge.
+TEST_PINS_THREADS ?= 4
+TEST_PINS_OUT ?= $(BUILD)/test_pins
+TEST_PINS_SLICE_BUDGET_PS ?= 500
+TEST_PINS_TOP_BUDGET_PS ?= 2000
+TEST_PINS_TIMING = TEST_PINS_OUT=$(TEST_PINS_OUT) openroad -no_splash -threads $(TEST_PINS_THREADS) -exit \
+	scripts/test_pins_timing.tcl
+TEST_PINS_SLICE = DESIGN_DIR=flow/slice BUILD_DIR=$(SLICE) NUM_CORES=$(TEST_PINS_THREADS) \
+	TEST_PINS_DB=$(SLICE)/final.odb TEST_PINS_SPEF=$(SLICE)/final.spef TEST_PINS_BUDGET_PS=$(TEST_PINS_SLICE_BUDGET_PS)
+TEST_PINS_TOP = DESIGN_DIR=flow/top BUILD_DIR=$(TOP) NUM_CORES=$(TEST_PINS_THREADS) \
+	TEST_PINS_DB=$(TOP)/final.odb TEST_PINS_SPEF=$(TOP)/final.spef TEST_PINS_BUDGET_PS=$(TEST_PINS_TOP_BUDGET_PS) \
+	TEST_PINS_BLOCK_LIB=$(TOP_SLICE_LIB)
+.PHONY: test-pins-timing test-pins-timing-slice test-pins-timing-top test-pins-timing-cases
+
+# Run both modes of one level and give the worst time
+# The arguments are the level's design name and its settings.
+define test_pins_timing
+	@rm -f $(TEST_PINS_OUT)/$(1).*.rpt; status=0; for mode in shift capture; do \
+		$(2) TEST_PINS_MODE=$$mode $(TEST_PINS_TIMING) || status=1; \
+	done; \
+	head -qn1 $(TEST_PINS_OUT)/$(1).*.rpt 2>/dev/null | awk -v level=$(1) \
+		'{ for (i = 1; i < NF; i++) if ($$i == "for" && $$(i + 2) == "ps" && (worst == "" || $$(i + 1) + 0 > worst + 0)) worst = $$(i + 1) } \
+		END { if (worst == "") exit 1; printf "test-pins-timing: %s needs clk low for %.1f ps after a change at SS\n", \
+		level, worst }' || status=1; \
+	exit $$status
+endef
+
+test-pins-timing: test-pins-timing-slice test-pins-timing-top
+
+test-pins-timing-slice: $(SLICE)/final.odb
+	$(call test_pins_timing,nhr_slice,$(TEST_PINS_SLICE))
+
+test-pins-timing-top: $(TOP)/final.odb
+	$(call test_pins_timing,nhr_top,$(TEST_PINS_TOP))
+
+# Cases on the slice, each of which names the failure that it expects
+test-pins-timing-cases: $(SLICE)/final.odb
+	@for case in tests/cases/test_pins_*.tcl; do \
+		expected=$$(sed -n 's/^# Expect: //p' $$case); \
+		$(TEST_PINS_SLICE) TEST_PINS_MODE=capture TEST_PINS_CASE=$$case TEST_PINS_OUT=$(TEST_PINS_OUT)/cases \
+			openroad -no_splash -threads $(TEST_PINS_THREADS) -exit scripts/test_pins_timing.tcl \
+			> $(SLICE)/check_case.log 2>&1; \
+		if [ -z "$$expected" ] || ! grep -q "test_pins_timing: FAIL .*$$expected" $(SLICE)/check_case.log; then \
+			cat $(SLICE)/check_case.log; echo "test-pins-timing-cases: $$case was not rejected"; exit 1; \
+		fi; \
+		echo "test-pins-timing-cases: $$(grep -m1 'test_pins_timing: FAIL' $(SLICE)/check_case.log \
+			| sed 's/test_pins_timing: FAIL //'), rejected ($$case)"; \
 	done

@@ -8,3 +8,8 @@ include = ["signoff/nhr_top.limits.toml", "signoff/nhr_top.common.toml", "signof
 top_database = "build/nhr_top/final.odb"
 top_gds = "build/nhr_top/final.gds"
 slice_report = "build/signoff/nhr_slice/report.json"
+
+# The committed chain and phase map, against the one written from this run's final database
+[[rebuilt]]
+committed = "doc/scan_map.txt"
+built = "build/nhr_top/scan_map.txt"
