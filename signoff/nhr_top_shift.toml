@@ -12,6 +12,6 @@ shift_period_ns = "1.25"
 
 # Each slice copy's power in shift, from the slice's own shift run of random data through its chains
 # Sign-off does not take the slices' power from that run's report, which ends PARTIAL since it judges power and
-# IR drop alone, so the figure is given here: 9.677 mW in run top_t11.
+# IR drop alone, so the figure is given here: 9.676 mW in run top_t11.
 [power]
 macro_mw.nhr_slice = 9.68

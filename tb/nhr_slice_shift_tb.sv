@@ -8,9 +8,9 @@ module nhr_slice_shift_tb;
   localparam int CHAINS = 16;
   localparam int RESET_CYCLES = 16;
 
-  // Shift as often as a tester does on the longest top chain, 6,804 flops, and
+  // Shift as often as a tester does on the longest top chain, 7,315 flops, and
   // compare at least 256 bits at the longest delay searched
-  localparam int SHIFTS = 6804;
+  localparam int SHIFTS = 7315;
   localparam int COMPARED = 256;
 
   localparam string CHAIN_MAP = "views/nhr_slice/scan_chains.txt";
