@@ -10,6 +10,10 @@ module nhr_tb;
   // longest wait for pipe_req_ready when every port sends one slice a request each cycle
   localparam int FAIR_WAIT = 32;
 
+  // Ready pulses come one more cycle apart than the crossbar's slice priority takes to rotate, so
+  // successive pulses meet successive priority orders.
+  localparam int PULSE_PERIOD = 9;
+
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
   localparam logic [11:0] REG_TABLE_BASE = 12'h010;
@@ -154,7 +158,8 @@ module nhr_tb;
   typedef enum int {
     READY_ON,
     READY_RANDOM,
-    READY_OFF
+    READY_OFF,
+    READY_PULSE
   } ready_mode_t;
 
   generator_t port_mode [PORTS] = '{default: GEN_NONE};
@@ -182,6 +187,7 @@ module nhr_tb;
   // heads in the order one port's responses leave, kept while order_port names it
   int order_port = -1;
   logic [31:0] order_heads [$];
+  longint order_last_cycle = '0;
 
   bit held_valid [PORTS] = '{default: 0};
   longint shown_at [PORTS] = '{default: 0};
@@ -328,6 +334,7 @@ module nhr_tb;
       if (pipe_rsp_valid[p] && pipe_rsp_ready[p]) begin
         if (p == order_port) begin
           order_heads.push_back(board.head_of(p, tag));
+          order_last_cycle = cycle;
         end
         board.respond(p, tag, status, result, shown_at[p], cycle);
       end
@@ -481,6 +488,10 @@ module nhr_tb;
       case (ready_mode[p])
         READY_ON: pipe_rsp_ready[p] <= 1'b1;
         READY_OFF: pipe_rsp_ready[p] <= 1'b0;
+        READY_PULSE: begin
+          pipe_rsp_ready[p] <= ready_timer[p] == 0;
+          ready_timer[p] = ready_timer[p] == 0 ? PULSE_PERIOD - 1 : ready_timer[p] - 1;
+        end
         default: begin
           if (ready_timer[p] > 0) begin
             ready_timer[p]--;
@@ -1728,6 +1739,115 @@ module nhr_tb;
     end
   endtask
 
+  // A held port's output register takes one miss response and its holder five, which leaves room
+  // for one more. A miss response of another slice must then take the holder's last place while the
+  // port is still held, through the first landing slot, and so free its column. A hit of that slice
+  // for another port, sent once the miss response has reached the column, then returns within 12
+  // cycles, the limit of an uncongested hit. Left at the column, the miss response would hold the
+  // hit until the held port is released.
+  task automatic miss_in_last_holder_place(input int slice);
+    logic [31:0] fill [$];
+    logic [31:0] miss_head;
+    logic [31:0] hit_head;
+    int port;
+    int other_port;
+
+    port = (slice + 3) % PORTS;
+    other_port = (port + 1) % PORTS;
+    for (int i = 1; i <= 6; i++) begin
+      fill.push_back(chains.make_head((slice + i) % SLICES, 1, -2));
+    end
+    miss_head = chains.make_head(slice, 1, -2);
+    hit_head = hot[slice][2];
+    $display("[%0d] miss_burst: port %0d held with one place left in its holder, then a miss from slice %0d and a hit of that slice for port %0d",
+             cycle, port, slice, other_port);
+
+    // Hold six miss responses
+    ready_mode[port] = READY_OFF;
+    wait_cycles(2);
+    foreach (fill[i]) begin
+      send(port, fill[i]);
+    end
+    for (int waited = 0; chains.reads_of(fill[5]) == 0 && waited < 400; waited++) begin
+      @(posedge clk);
+    end
+    wait_cycles(100);
+
+    // Send the seventh miss
+    send(port, miss_head);
+    for (int waited = 0; chains.reads_of(miss_head) == 0 && waited < 400; waited++) begin
+      @(posedge clk);
+    end
+    wait_cycles(100);
+
+    // Send the hit past it
+    board.watch_responses[hit_head] = 0;
+    board.hit_latency_limit = 12;
+    send(other_port, hit_head);
+    wait_cycles(40);
+    if (board.watch_responses[hit_head] != 1) begin
+      fail($sformatf("miss_burst: hit of slice %0d for port %0d still waits 40 cycles on, behind a miss response for held port %0d with room in its holder",
+                     slice, other_port, port));
+    end
+
+    // Release the port
+    ready_mode[port] = READY_ON;
+    wait_quiet("last holder place", 1000);
+    board.hit_latency_limit = 0;
+    board.watch_responses.delete(hit_head);
+  endtask
+
+  // A held port sends 24 misses back to back, three rounds of the eight slices. Their responses arrive
+  // about one a cycle while the holder fills, and then wait at every column. Sixteen single-cycle
+  // pulses of pipe_rsp_ready, one in every rotation of the slice priority, then each free one place
+  // while several miss responses are offered in one cycle. A port that landed two for its last place,
+  // as it fills or at a pulse, would overflow its holder and lose or repeat a response, which the
+  // scoreboard sees. Once released, the N responses still held leave one a cycle, within N + 1 cycles
+  // of the release: one cycle takes the release to pipe_rsp_ready, and the output register and holder
+  // hold seven, enough to cover the three cycles that a response waiting at its column takes to land.
+  task automatic miss_holder_pulses(input int port);
+    logic [31:0] heads [$];
+    longint released;
+
+    for (int i = 0; i < 24; i++) begin
+      heads.push_back(chains.make_head((port + i) % SLICES, 1, -2));
+    end
+    $display("[%0d] miss_burst: port %0d held while 24 misses from every slice come back, then released one place at a time",
+             cycle, port);
+
+    // Hold 24 miss responses
+    ready_mode[port] = READY_OFF;
+    wait_cycles(2);
+    foreach (heads[i]) begin
+      send(port, heads[i]);
+    end
+    for (int waited = 0; chains.reads_of(heads[23]) == 0 && waited < 400; waited++) begin
+      @(posedge clk);
+    end
+    wait_cycles(100);
+
+    // Free one place a pulse
+    ready_timer[port] = 0;
+    ready_mode[port] = READY_PULSE;
+    wait_cycles(16 * PULSE_PERIOD);
+
+    // Release and time the rest
+    ready_mode[port] = READY_OFF;
+    wait_cycles(2);
+    order_heads.delete();
+    order_port = port;
+    released = cycle;
+    ready_mode[port] = READY_ON;
+    wait_quiet("held miss responses", 1000);
+    order_port = -1;
+    $display("[%0d] miss_burst: port %0d sent its last %0d responses %0d cycles after the release", cycle, port,
+             order_heads.size(), order_last_cycle - released);
+    if (order_last_cycle - released > order_heads.size() + 1) begin
+      fail($sformatf("miss_burst: port %0d took %0d cycles after its release for %0d held responses, at most %0d expected",
+                     port, order_last_cycle - released, order_heads.size(), order_heads.size() + 1));
+    end
+  endtask
+
   task automatic test_miss_burst();
     logic [31:0] burst [$];
     logic [31:0] merged [$];
@@ -1808,6 +1928,12 @@ module nhr_tb;
     stream_with_repeated_miss(2, 6, 4);
     for (int s = 0; s < SLICES; s++) begin
       miss_in_last_slot(s, s, (s + SLICES - 1) % SLICES);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      miss_in_last_holder_place(s);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      miss_holder_pulses(p);
     end
     print_summary();
     check_counters();
@@ -2305,9 +2431,9 @@ module nhr_tb;
     print_summary();
   endtask
 
-  // Scan shift: the longest top chain's 6,804 flops, room for a chain 2% longer,
+  // Scan shift: the longest top chain's 7,315 flops (run top_t11), room for a chain 2% longer,
   // and 256 bits compared at the longest delay searched
-  localparam int SCAN_SHIFTS = 7200;
+  localparam int SCAN_SHIFTS = 7720;
   localparam int SCAN_COMPARED = 256;
 
   logic [7:0] scan_sent [SCAN_SHIFTS];
