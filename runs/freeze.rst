@@ -44,3 +44,12 @@ These were found after the freeze, each by a report, and none has been made yet:
   kept wrapper module.
 - Run top_p3 left 24 endpoints failing placement, in the port input buffers, whose ready depends on
   the request crossbar's lane ready at the far columns, about 600 um of wire out and back in one cycle.
+
+Changes after the freeze
+------------------------
+
+Commits d8c0375 and 6880bdb change the response crossbar's port stage and ``nhr_port_in``, for a failing
+test. Three or four lookups of one uncached head among a port's full-rate hits made later hits take 13 and
+14 cycles, against the limit of 12 (``miss_burst`` run, commit 26da928). Miss responses now wait in a
+holder of their own at each port, and ``pipe_req_ready`` drops once for every response that waits there.
+The slice's RTL is unchanged. Every later run uses the RTL of commit 6880bdb.

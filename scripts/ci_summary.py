@@ -5,7 +5,7 @@ import sys
 folder = pathlib.Path(sys.argv[1])
 results = folder / "results"
 expected = ["model", "top-function", "top-mutants", "slice-function", "slice-mutants", "slice-global-place",
-            "slice-early", "slice-floorplan", "slice-floorplan-cases", "top-synth", "top-early"]
+            "slice-early", "slice-floorplan", "slice-floorplan-cases", "top-synth", "top-early", "top-bumps-cases"]
 
 # Read each check's outcome
 seen = {}
