@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The resolver is delivered as one hard block, ``nhr_top``, of about 736 x 345 um in ASAP7. It contains
+The resolver is delivered as one hard block, ``nhr_top``, of about 736 x 363 um in ASAP7. It contains
 eight placed copies of the hard slice ``nhr_slice``. It connects to the eight router pipelines, the
 forwarding-table memory, table management and the chip's APB bus. This page gives what the resolver
 expects of the chip around it. The Interface page gives the behaviour at every port and register.
@@ -103,7 +103,8 @@ Scan uses the pins ``test_mode``, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7
 ``test_mode`` and ``scan_en`` as the specification's Modes table gives, and change them only while
 ``clk`` is held low. In shift mode drive ``clk`` at 800 MHz. The block splits it into four phases, so
 each column of slices shifts at 200 MHz, and no two columns shift on one edge. In capture mode drive
-``clk`` at 200 MHz. Every shift starts on phase 0, whatever the capture did.
+``clk`` at 200 MHz. Every shift starts on phase 0, whatever the capture did. Before the first shift after
+power-up, give ``clk`` one edge with ``scan_en`` low, which loads phase 0 into the phase ring.
 
 There are eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Each passes the top's own segment and
 two chains of every slice, with lockup latches where it crosses into a later phase. The chain and phase
@@ -155,7 +156,9 @@ keep-outs lie at the block's north and south edges, eight areas of about 59 x 45
 the pipelines' statistics blocks and hold no cell, wire or strap of the resolver below M8.
 
 The resolver routes signals up to M7. M8 and M9 carry its power and must be fed from bumps on a 50 um
-pitch over the block. Chip signals route around the block.
+pitch over the block. Chip signals route around the block. The IR reports assume the bumps that the
+power-grid stage writes as the top's power sources, on a square 50 um grid with VDD and VSS in a
+checkerboard, 105 over the block.
 
 Timing at the boundary
 ----------------------

@@ -598,9 +598,8 @@ M5. This departs from the plan, which put them on M5 and M7, where M7's 0.064 um
 pin fewer than two tracks on its layer. The pin script spreads the south pins across the gap in one
 order, so ``clk`` lies about 3.6 um west of the die's centre line, where the plan had it on that line.
 
-The top's floorplan and power-grid stages have been run with the slice's abstract of run p7, and the
-top's floorplan check passes on that database. The figures below come from it. The top has not yet
-been placed with that abstract.
+The top's floorplan check passes on the power grid's database of run top_t11, built on the slice's views
+of run r6. The figures below come from it.
 
 .. list-table::
    :header-rows: 1
@@ -608,9 +607,9 @@ been placed with that abstract.
    * - Item
      - As placed
    * - Die
-     - 735.75 x 344.79 um
+     - 735.75 x 363.15 um
    * - Spine
-     - 95.85 um, from y = 124.47 to 220.32 um
+     - 114.21 um, from y = 124.47 to 238.68 um
    * - Channels between the columns and at the west and east edges
      - 11.45 to 11.66 um
    * - Channels at the south and north edges
@@ -618,8 +617,9 @@ been placed with that abstract.
    * - Pins
      - 528 west, 528 east, 165 north and 103 south
    * - Bumps
-     - 105 VDD and 84 VSS on the M9 straps, each rail on a 50 um pitch, the two rails 25 um apart. Each bump is
-       a 16 um pad that feeds the M9 straps of its rail beneath it, three of them.
+     - 53 VDD and 52 VSS on the M9 straps, on a square grid of 50 um with the two rails in a checkerboard,
+       so that no two bumps stand closer than 50 um. Each bump is a 16 um pad that feeds the M9 straps of
+       its rail beneath it, three of them.
 
 Layers
 ~~~~~~
