@@ -152,8 +152,11 @@ Placement and power
 -------------------
 
 The block is rectangular. The upper row of slices is placed R0 and the lower row MX, so the slices'
-keep-outs lie at the block's north and south edges, eight areas of about 59 x 45 um. They are left for
-the pipelines' statistics blocks and hold no cell, wire or strap of the resolver below M8.
+keep-outs lie at the block's north and south edges, eight areas of about 59 x 45 um. They are meant for
+the pipelines' statistics blocks and hold no cell or signal wire of the resolver. The top's power grid
+crosses them on M7, M8 and M9, about 11 M7 straps over each, and the top's abstract bars every layer
+over the whole block, keep-outs included. A statistics block therefore cannot be placed there with the
+delivered views, which stays open.
 
 The resolver routes signals up to M7. M8 and M9 carry its power and must be fed from bumps on a 50 um
 pitch over the block. Chip signals route around the block. The IR reports assume the bumps that the
