@@ -38,6 +38,77 @@ def covered(area, rects):
     return True
 
 
+def read_abstract(platform, lef, block):
+    """The abstract's macro of the block, read beside the kit's technology."""
+    lef_db = odb.dbDatabase.create()
+    odb.read_lef(lef_db, platform.text("tech_lef"))
+    library = odb.read_lef(lef_db, lef)
+    master = library.findMaster(block.getName()) if library else None
+    if master is None:
+        sys.exit(f"check_abstract: FAIL {lef} holds no macro {block.getName()}")
+    return master
+
+
+def compare_outline_and_pins(block, master, result):
+    """Compare the size and every pin, and give the signal pins by edge and the supply shapes by use."""
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    origin = (die.xMin(), die.yMin())
+    width, height = master.getWidth(), master.getHeight()
+    result(master.getType() == "BLOCK" and (width, height) == (die.dx(), die.dy()),
+           f"{master.getType()} of {width / dbu:.3f} x {height / dbu:.3f} um, die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um")
+
+    bterms = {bterm.getName(): bterm for bterm in block.getBTerms()}
+    mterms = {mterm.getName(): mterm for mterm in master.getMTerms()}
+    missing = sorted(set(bterms) - set(mterms))
+    extra = sorted(set(mterms) - set(bterms))
+    result(not missing and not extra, f"{len(mterms)} pins for {len(bterms)} ports"
+           + (f"; missing {missing[:5]}" if missing else "") + (f"; extra {extra[:5]}" if extra else ""))
+    moved = []
+    placed_sides = {}
+    written_sides = {}
+    supplies = {}
+    for name in sorted(set(bterms) & set(mterms)):
+        bterm, mterm = bterms[name], mterms[name]
+        placed = shapes([box for bpin in bterm.getBPins() for box in bpin.getBoxes()], origin)
+        written = shapes([box for mpin in mterm.getMPins() for box in mpin.getGeometry()], (0, 0))
+        if placed != written or bterm.getIoType() != mterm.getIoType() or bterm.getSigType() != mterm.getSigType():
+            moved.append(name)
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            supplies[mterm.getSigType()] = supplies.get(mterm.getSigType(), 0) + len(written)
+            continue
+        for side in edges(placed, die.dx(), die.dy()):
+            placed_sides[side] = placed_sides.get(side, 0) + 1
+        for side in edges(written, width, height):
+            written_sides[side] = written_sides.get(side, 0) + 1
+    result(not moved, f"{len(bterms) - len(moved)} pins with the database's direction, use, layer and shapes"
+           + (f"; differing {moved[:5]}" if moved else ""))
+    return placed_sides, written_sides, supplies
+
+
+def obstructions_by_layer(master):
+    """The abstract's obstruction rectangles on each layer."""
+    blocked = {}
+    for box in master.getObstructions():
+        layer = box.getTechLayer()
+        if layer is not None:
+            blocked.setdefault(layer.getName(), []).append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return blocked
+
+
+def check_database_obstructions(block, blocked, result):
+    """Check that the abstract bars each routing obstruction of the database on its layer."""
+    die = block.getDieArea()
+    uncovered = []
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        area = (box.xMin() - die.xMin(), box.yMin() - die.yMin(), box.xMax() - die.xMin(), box.yMax() - die.yMin())
+        if not covered(area, blocked.get(box.getTechLayer().getName(), [])):
+            uncovered.append(box.getTechLayer().getName())
+    result(not uncovered, f"{len(block.getObstructions())} routing obstructions of the database inside the abstract's"
+           + (f"; open on {' '.join(uncovered)}" if uncovered else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare an abstract LEF with the database it was written from.")
     parser.add_argument("database")
@@ -55,72 +126,24 @@ def main():
         if not ok:
             failed.append(text)
 
-    # Read the abstract beside the kit's technology
-    lef_db = odb.dbDatabase.create()
-    odb.read_lef(lef_db, platform.text("tech_lef"))
-    library = odb.read_lef(lef_db, args.lef)
-    master = library.findMaster(block.getName()) if library else None
-    if master is None:
-        sys.exit(f"check_abstract: FAIL {args.lef} holds no macro {block.getName()}")
-
-    # Compare the size
-    die = block.getDieArea()
-    origin = (die.xMin(), die.yMin())
-    width, height = master.getWidth(), master.getHeight()
-    result(master.getType() == "BLOCK" and (width, height) == (die.dx(), die.dy()),
-           f"{master.getType()} of {width / dbu:.3f} x {height / dbu:.3f} um, die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um")
-
-    # Compare each pin's direction, shapes and edge
-    bterms = {bterm.getName(): bterm for bterm in block.getBTerms()}
-    mterms = {mterm.getName(): mterm for mterm in master.getMTerms()}
-    missing = sorted(set(bterms) - set(mterms))
-    extra = sorted(set(mterms) - set(bterms))
-    result(not missing and not extra, f"{len(mterms)} pins for {len(bterms)} ports"
-           + (f"; missing {missing[:5]}" if missing else "") + (f"; extra {extra[:5]}" if extra else ""))
-    moved = []
-    placed_sides = {}
-    written_sides = {}
-    supply_shapes = 0
-    for name in sorted(set(bterms) & set(mterms)):
-        bterm, mterm = bterms[name], mterms[name]
-        placed = shapes([box for bpin in bterm.getBPins() for box in bpin.getBoxes()], origin)
-        written = shapes([box for mpin in mterm.getMPins() for box in mpin.getGeometry()], (0, 0))
-        if placed != written or bterm.getIoType() != mterm.getIoType():
-            moved.append(name)
-        if bterm.getSigType() in ("POWER", "GROUND"):
-            supply_shapes += len(written)
-            continue
-        for side in edges(placed, die.dx(), die.dy()):
-            placed_sides[side] = placed_sides.get(side, 0) + 1
-        for side in edges(written, width, height):
-            written_sides[side] = written_sides.get(side, 0) + 1
-    result(not moved, f"{len(bterms) - len(moved)} pins with the database's direction, layer and shapes"
-           + (f"; differing {moved[:5]}" if moved else ""))
+    # Compare the outline and the pins, all signal pins on the south edge
+    master = read_abstract(platform, args.lef, block)
+    placed_sides, written_sides, supplies = compare_outline_and_pins(block, master, result)
     by_edge = ", ".join(f"{side} {count}" for side, count in sorted(written_sides.items()))
     result(written_sides == placed_sides and set(written_sides) == {"south"},
            f"signal pins by edge {by_edge}, database {', '.join(f'{side} {count}' for side, count in sorted(placed_sides.items()))}")
-    result(supply_shapes > 0, f"{supply_shapes} supply pin shapes")
+    result(sum(supplies.values()) > 0, f"{sum(supplies.values())} supply pin shapes")
 
     # Check that the obstructions cover the keep-out and the database's own obstructions on their layers
-    blocked = {}
-    for box in master.getObstructions():
-        layer = box.getTechLayer()
-        if layer is not None:
-            blocked.setdefault(layer.getName(), []).append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    blocked = obstructions_by_layer(master)
+    die = block.getDieArea()
     x1, y1, x2, y2 = keepout_of(block)
-    keepout = (x1 - origin[0], y1 - origin[1], x2 - origin[0], y2 - origin[1])
+    keepout = (x1 - die.xMin(), y1 - die.yMin(), x2 - die.xMin(), y2 - die.yMin())
     open_layers = [layer for layer in settings.words("keepout_layers") if not covered(keepout, blocked.get(layer, []))]
     result(not open_layers, f"keep-out ({keepout[0] / dbu:.3f}, {keepout[1] / dbu:.3f}) to ({keepout[2] / dbu:.3f},"
            f" {keepout[3] / dbu:.3f}) barred on {' '.join(settings.words('keepout_layers'))}"
            + (f"; open on {' '.join(open_layers)}" if open_layers else ""))
-    uncovered = []
-    for obstruction in block.getObstructions():
-        box = obstruction.getBBox()
-        area = (box.xMin() - origin[0], box.yMin() - origin[1], box.xMax() - origin[0], box.yMax() - origin[1])
-        if not covered(area, blocked.get(box.getTechLayer().getName(), [])):
-            uncovered.append(box.getTechLayer().getName())
-    result(not uncovered, f"{len(block.getObstructions())} routing obstructions of the database inside the abstract's"
-           + (f"; open on {' '.join(uncovered)}" if uncovered else ""))
+    check_database_obstructions(block, blocked, result)
 
     if failed:
         sys.exit(f"check_abstract: {len(failed)} checks failed")

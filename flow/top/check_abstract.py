@@ -6,17 +6,14 @@ import os
 import sys
 import tempfile
 
-import odb
-
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "common"))
 from flowdb import Settings, design_settings, open_design  # noqa: E402
 
-# Share the slice check's shape comparison
+# Share the slice check's comparisons
 spec = importlib.util.spec_from_file_location("slice_abstract", os.path.join(HERE, "..", "slice", "check_abstract.py"))
 slice_abstract = importlib.util.module_from_spec(spec)
 spec.loader.exec_module(slice_abstract)
-shapes, edges, covered = slice_abstract.shapes, slice_abstract.edges, slice_abstract.covered
 
 
 def layer_range(tech, text):
@@ -38,7 +35,6 @@ def main():
     design, block = open_design(args.database)
     settings = design_settings(design)
     platform = Settings(design, os.path.join(HERE, "..", "common", "platform.tcl"))
-    dbu = block.getDbUnitsPerMicron()
     failed = []
 
     def result(ok, text):
@@ -59,47 +55,9 @@ def main():
             handle.write(text)
         print(f"check_abstract: case {args.case} applied")
 
-    # Read the abstract beside the kit's technology
-    lef_db = odb.dbDatabase.create()
-    odb.read_lef(lef_db, platform.text("tech_lef"))
-    library = odb.read_lef(lef_db, lef)
-    master = library.findMaster(block.getName()) if library else None
-    if master is None:
-        sys.exit(f"check_abstract: FAIL {lef} holds no macro {block.getName()}")
-
-    # Compare the size
-    die = block.getDieArea()
-    origin = (die.xMin(), die.yMin())
-    width, height = master.getWidth(), master.getHeight()
-    result(master.getType() == "BLOCK" and (width, height) == (die.dx(), die.dy()),
-           f"{master.getType()} of {width / dbu:.3f} x {height / dbu:.3f} um, die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um")
-
-    # Compare each pin's direction, shapes and edge
-    bterms = {bterm.getName(): bterm for bterm in block.getBTerms()}
-    mterms = {mterm.getName(): mterm for mterm in master.getMTerms()}
-    missing = sorted(set(bterms) - set(mterms))
-    extra = sorted(set(mterms) - set(bterms))
-    result(not missing and not extra, f"{len(mterms)} pins for {len(bterms)} ports"
-           + (f"; missing {missing[:5]}" if missing else "") + (f"; extra {extra[:5]}" if extra else ""))
-    moved = []
-    placed_sides = {}
-    written_sides = {}
-    supplies = {}
-    for name in sorted(set(bterms) & set(mterms)):
-        bterm, mterm = bterms[name], mterms[name]
-        placed = shapes([box for bpin in bterm.getBPins() for box in bpin.getBoxes()], origin)
-        written = shapes([box for mpin in mterm.getMPins() for box in mpin.getGeometry()], (0, 0))
-        if placed != written or bterm.getIoType() != mterm.getIoType() or bterm.getSigType() != mterm.getSigType():
-            moved.append(name)
-        if bterm.getSigType() in ("POWER", "GROUND"):
-            supplies[mterm.getSigType()] = supplies.get(mterm.getSigType(), 0) + len(written)
-            continue
-        for side in edges(placed, die.dx(), die.dy()):
-            placed_sides[side] = placed_sides.get(side, 0) + 1
-        for side in edges(written, width, height):
-            written_sides[side] = written_sides.get(side, 0) + 1
-    result(not moved, f"{len(bterms) - len(moved)} pins with the database's direction, use, layer and shapes"
-           + (f"; differing {moved[:5]}" if moved else ""))
+    # Compare the outline and the pins, each signal pin on an edge
+    master = slice_abstract.read_abstract(platform, lef, block)
+    placed_sides, written_sides, supplies = slice_abstract.compare_outline_and_pins(block, master, result)
     by_edge = ", ".join(f"{side} {count}" for side, count in sorted(written_sides.items()))
     result(written_sides == placed_sides and "inside" not in written_sides,
            f"signal pins by edge {by_edge}, database "
@@ -112,25 +70,15 @@ def main():
     tech = block.getTech()
     drawn = set(settings.words("rail_layers")) | set(settings.words("strap_layers")) \
         | set(layer_range(tech, settings.text("signal_layers")))
-    blocked = {}
-    for box in master.getObstructions():
-        layer = box.getTechLayer()
-        if layer is not None:
-            blocked.setdefault(layer.getName(), []).append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    blocked = slice_abstract.obstructions_by_layer(master)
+    die = block.getDieArea()
     core = block.getCoreArea()
-    area = (core.xMin() - origin[0], core.yMin() - origin[1], core.xMax() - origin[0], core.yMax() - origin[1])
+    area = (core.xMin() - die.xMin(), core.yMin() - die.yMin(), core.xMax() - die.xMin(), core.yMax() - die.yMin())
     ordered = sorted(drawn, key=lambda name: tech.findLayer(name).getRoutingLevel())
-    open_layers = [layer for layer in ordered if not covered(area, blocked.get(layer, []))]
+    open_layers = [layer for layer in ordered if not slice_abstract.covered(area, blocked.get(layer, []))]
     result(not open_layers, f"core barred on {' '.join(ordered)}"
            + (f"; open on {' '.join(open_layers)}" if open_layers else ""))
-    uncovered = []
-    for obstruction in block.getObstructions():
-        box = obstruction.getBBox()
-        rect = (box.xMin() - origin[0], box.yMin() - origin[1], box.xMax() - origin[0], box.yMax() - origin[1])
-        if not covered(rect, blocked.get(box.getTechLayer().getName(), [])):
-            uncovered.append(box.getTechLayer().getName())
-    result(not uncovered, f"{len(block.getObstructions())} routing obstructions of the database inside the abstract's"
-           + (f"; open on {' '.join(uncovered)}" if uncovered else ""))
+    slice_abstract.check_database_obstructions(block, blocked, result)
 
     if failed:
         sys.exit(f"check_abstract: {len(failed)} checks failed")
