@@ -45,6 +45,7 @@ module nhr_port_in
   logic                  second_clk;
   logic [9:0]            drop_history;
   logic [3:0]            drops_recent;
+  logic                  dropped;
   logic [4:0]            drops_on_way;
   logic                  repay;
 
@@ -108,7 +109,8 @@ module nhr_port_in
   // Count the ready drops still on their way
   // A request refused in this cycle leaves a free output cycle 11 edges later, which is when the port
   // stage's backlog shows it, so a drop counts for this cycle and the ten before.
-  assign drops_on_way = 5'(drops_recent) + 5'(~pipe_req_ready);
+  assign dropped = ~pipe_req_ready;
+  assign drops_on_way = 5'(drops_recent) + 5'(dropped);
   assign repay = 5'(backlog) > drops_on_way;
 
   // Register ready while there is room
@@ -127,8 +129,8 @@ module nhr_port_in
       buffer_valid <= buffer_valid_next;
       pipe_req_ready <= ~(input_valid_next & buffer_valid_next[1]) & ~repay;
       accepted <= accept;
-      drop_history <= {drop_history[8:0], ~pipe_req_ready};
-      drops_recent <= drops_recent + 4'(~pipe_req_ready) - 4'(drop_history[9]);
+      drop_history <= {drop_history[8:0], dropped};
+      drops_recent <= drops_recent + 4'(dropped) - 4'(drop_history[9]);
     end
   end
 
