@@ -866,11 +866,11 @@ yet reached routing, so the timing, IR and hold targets are not measured.
    * - Functional throughput
      - Goal 7.2 G/s, derived 7.3 G/s
      - Two slots a fill, one response slot a miss
-     - 5.22 G/s at 4.95% misses, workload run, open
+     - 4.81 G/s at 4.06% misses, workload run, open
    * - Hashed random throughput
      - Goal 6.5 G/s, derived 6.8 G/s
      - Two requests a cycle into an 8-entry slice queue, two landings a cycle at each port
-     - 6.71 G/s, random run
+     - 6.54 G/s, random run
    * - Hit latency
      - 12 cycles
      - 10 edges, 2 in reserve

@@ -390,6 +390,8 @@ Records
 - top_t9: the top routed with every scan segment ending on a core-clock flop, and LVT hold mending tried at the tree stage.
 - top_t10: both levels rebuilt, the slice signed off again, the top routed with LVT hold mending, finished before its ECO and put through two full sign-off runs that did not end, and its shift workload's power and IR drop.
 - mut1: the bench's check of a miss response in a port's last free place, with the mutant runs at both levels.
+- top_bench8: a miss holder at each port and every owed output cycle repaid, kept, with the hit-latency test and the policies compared.
+- top_t11: both levels rebuilt with the ports' miss holders and the bumps 50 um apart, the slice signed off again, its shift power on random data, and the top routed.
 
 Runs p1 to p3 used the RTL of run s1. Runs p4 to p6 each took the RTL as it stood when they started,
 which changed between them, with the flow unchanged but for labels and reports.

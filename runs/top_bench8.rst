@@ -13,65 +13,52 @@ take 13 cycles, and four made 14, against the limit of 12.
 - The port stage reports its backlog, the hits and miss responses waiting. ``nhr_port_in`` drops
   ``pipe_req_ready`` while the backlog exceeds its drops of the last eleven cycles.
 
-Commits d8c0375 and 6880bdb make the change, and 26da928 and the next bench commits add the tests.
+Commits d8c0375 and 6880bdb make the change, d749038 mends its drop counter, and 26da928 and the later
+bench commits add the tests.
+
+The drop counter as first committed added ``4'(~pipe_req_ready)``, which widens before it inverts, so
+each cycle added 14 or 15 and the count wrapped. Ready then dropped about as the wrapped count happened to
+fall, and three held miss responses cost five request cycles instead of three. Every figure that the
+bench gave before commit d749038 came from that counter.
 
 Policies tried
 --------------
 
-Before the holder, four ways of limiting the cycles owed with one queue ran through the bench
-(``signoff run signoff/nhr_top.toml --only design,bench``). All of them repaid the backlog as above.
+Before the holder, four ways of limiting the cycles owed with one queue, then holders of 4, 6 and 8
+entries, ran through the bench, all with the wrong counter. Their functional peaks spread from 3.15 to
+6.90 G/s. Those figures do not describe the policies as written and were not repeated. Of the policies
+with one queue, those that let miss responses take the second slot freely let the three lookups of the
+new test take hits past 12 cycles, and those that hold miss responses back at their columns hold up
+those slices' other responses. The holder keeps miss responses from delaying hits without holding up a
+column until it is full, and was kept for that. It costs the top about 18,500 cells after synthesis,
+103,614 against 85,126 in run top_t3.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Second landing slot
-     - Functional peak
-     - Hashed random
-   * - Open to every response, as before
-     - 6.90 G/s at 2.92% misses
-     - 6.72 G/s
-   * - Miss responses only while one cycle or none is owed
-     - 5.78 G/s at 3.66% misses
-     - 6.72 G/s
-   * - Miss responses only while no cycle is owed
-     - 4.42 G/s at 4.31% misses
-     - 6.72 G/s
-   * - Every other cycle, hits while one cycle or none is owed, miss responses while none is
-     - 3.15 G/s at 8.46% misses
-     - 5.49 G/s
-   * - Miss holder of 4 entries
-     - 5.68 G/s at 3.40% misses
-     - 6.65 G/s
-   * - Miss holder of 6 entries, chosen
-     - 6.76 G/s at 2.94% misses
-     - 6.65 G/s
-   * - Miss holder of 8 entries
-     - 6.78 G/s at 2.95% misses
-     - 6.65 G/s
-
-The first row lets the three lookups of the new test take hits past 12 cycles, and the rows that hold
-miss responses back at their columns hold up those slices' other responses. The holder keeps miss
-responses from delaying hits without holding up a column until it is full. Counting the drops over 12,
-13 or 14 cycles instead of 11 gave 2.99, 3.88 and 5.55 G/s. The holder costs the top about 18,500 cells
-after synthesis, 103,614 against 85,126 in run top_t3.
+With the right counter, counting the drops over 2, 4, 6 or 8 cycles instead of 11 gave functional peaks of
+4.59, 5.24, 3.95 and 4.55 G/s, with no order among them. The window stays at the 11 cycles that a drop's
+free output cycle takes to show in the backlog.
 
 Bench
 -----
 
+With the right counter (commit d749038):
+
 .. code-block:: text
 
-   PASS  bench        16 of 16 items passed, 58 s
-   figures: bench_peak_gps=8 bench_hit_latency_cycles=10 bench_cycles=6208 bench_lookup_gps=6.762
-            bench_miss_pct=2.94 bench_random_gps=6.647 bench_shift_start_ns=3 bench_shift_end_ns=38605
+   PASS  bench        16 of 16 items passed, 38 s
+   figures: bench_peak_gps=8 bench_hit_latency_cycles=10 bench_cycles=6188 bench_lookup_gps=4.808
+            bench_miss_pct=4.06 bench_random_gps=6.535 bench_shift_start_ns=3 bench_shift_end_ns=38605
+
+The functional peak is about run top_bench7's (4.96 G/s at 5.42% misses), and hashed random traffic meets
+its goal of 6.5 G/s by 0.035 G/s.
 
 The new ``miss_burst`` streams give:
 
 .. code-block:: text
 
-   miss_burst: 200 requests taken over 205 cycles, head 0e3ef3bd on stream cycles 21 22 23
+   miss_burst: 200 requests taken over 203 cycles, head 0e3ef3bd on stream cycles 21 22 23
    miss_burst: 197 hits took 10 cycles at most, 3 of 3 lookups of head 0e3ef3bd missed, 1 walks
-   miss_burst: 200 requests taken over 207 cycles, head 0535e6b9 on stream cycles 21 22 23 24
-   miss_burst: 196 hits took 10 cycles at most, 4 of 4 lookups of head 0535e6b9 missed, 1 walks
+   miss_burst: 200 requests taken over 204 cycles, head 07ae7cbb on stream cycles 21 22 23 24
+   miss_burst: 196 hits took 10 cycles at most, 4 of 4 lookups of head 07ae7cbb missed, 1 walks
 
 On the RTL of commit 4702b17 the same streams fail, ``HIT after 13 cycles, limit 12``, and a copy with
 the bench's stop after ten failures raised reported 14 cycles for the four lookups.
@@ -96,5 +83,5 @@ Weaknesses
 - Hits that waited at their home slice still add a cycle each to the hits behind them, and three such
   hits landing beside others within ten cycles take a later hit past 12 cycles. The Interface page
   states this.
-- In a stream of 200 requests, three held miss responses cost five request cycles and four cost seven,
-  more than one each. The count of drops on their way was not traced further.
+- The bench passed with the wrong drop counter. The streams now also hold the request cycles to 200 and
+  one a held miss response.
