@@ -55,7 +55,7 @@ foreach iterm $ring_clocks {
     $iterm connect $gate_clock_net
 }
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length $clock_max_wire
 
 # Give every tied pin a tie cell beside it again
 # The tree builder moves the clock gates but not their tie cells. In run top_t8's probe a clock-control gate's test

@@ -7,6 +7,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 12
 set clock_cluster_diameter 30
+# Split clock wires longer than this before the lines are balanced. Gated nets such as a column's send clock
+# reach sinks spread along the spine, and at the repair's default length 56 clock pins were over 60 ps at TT on
+# run top_t11's tree database, 17 with this length.
+set clock_max_wire 60
 set top_clock_gate u_clock_ctrl.u_top_gate.u_cell
 set apb_clock_mux u_clock_ctrl.u_apb_mux.u_cell
 set clock_delay_buffer BUFx4_ASAP7_75t_L

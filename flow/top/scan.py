@@ -264,10 +264,12 @@ def main():
         parity = 0
         element = 0
 
-        # Run the top segment, ending on a core flop that is no synchronizer's first stage
+        # Run the top segment, starting on a core flop and ending on one that is no synchronizer's first stage
         path = slice_scan.nearest_path(group, slice_scan.pin_centre(scan_in))
         last = max(order for order, inst in enumerate(path) if segment_end(inst))
         path.append(path.pop(last))
+        first = min(order for order, inst in enumerate(path) if not apb_clocked(inst))
+        path.insert(0, path.pop(first))
         for inst in path:
             inst.findITerm("SI").connect(previous)
             previous = inst.findITerm("QN").getNet()

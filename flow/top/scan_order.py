@@ -125,11 +125,15 @@ def main():
         if entry is None:
             sys.exit(f"scan order: chain {chain}'s first flop has no scan input")
 
-        # Order the segment, ending on a core flop that is no synchronizer's first stage
+        # Order the segment, starting on a core flop and ending on one that is no synchronizer's first stage
+        # In func mode the scan input is timed against the core clock, so an APB register at either end makes a
+        # crossing. At the start it missed the crossing's bound by about 1 ns in run top_t11.
         start = top_scan.slice_scan.pin_centre(block.findBTerm(f"scan_in[{chain}]"))
         path, leaves = order_by_leaf(old_path, start)
         last = max(order for order, inst in enumerate(path) if top_scan.segment_end(inst))
         path.append(path.pop(last))
+        first = min(order for order, inst in enumerate(path) if not top_scan.apb_clocked(inst))
+        path.insert(0, path.pop(first))
 
         # Take the old links off, then stitch the new order
         old_nets = [inst.findITerm("SI").getNet() for inst in old_path] + [following.getNet()]
