@@ -1677,6 +1677,14 @@ module nhr_tb;
       fail($sformatf("miss_burst: %0d lookups of head %08h in one stream walked %0d times", repeats, head,
                      chains.reads_of(head)));
     end
+
+    // Check the ready drops
+    // Only the miss responses wait at the port, and each drops ready for one cycle.
+    if (last_taken - first_taken + 1 != 200 + repeats) begin
+      fail($sformatf("miss_burst: 200 requests taken over %0d cycles, expected %0d with pipe_req_ready low %s",
+                     last_taken - first_taken + 1, 200 + repeats,
+                     $sformatf("for one cycle for each of the %0d miss responses that wait at port %0d", repeats, port)));
+    end
     board.watch_responses.delete(head);
     board.watch_misses.delete(head);
   endtask
