@@ -48,8 +48,10 @@ These were found after the freeze, each by a report, and none has been made yet:
 Changes after the freeze
 ------------------------
 
-Commits d8c0375 and 6880bdb change the response crossbar's port stage and ``nhr_port_in``, for a failing
-test. Three or four lookups of one uncached head among a port's full-rate hits made later hits take 13 and
-14 cycles, against the limit of 12 (``miss_burst`` run, commit 26da928). Miss responses now wait in a
-holder of their own at each port, and ``pipe_req_ready`` drops once for every response that waits there.
-The slice's RTL is unchanged. Every later run uses the RTL of commit 6880bdb.
+Commits d8c0375, 6880bdb and d749038 change the response crossbar's port stage and ``nhr_port_in``, for
+a failing test. Three or four lookups of one uncached head among a port's full-rate hits made later hits
+take 13 and 14 cycles, against the limit of 12 (``miss_burst`` run, commit 26da928). Miss responses now
+wait in a holder of their own at each port, and ``pipe_req_ready`` drops once for every response that
+waits there. Commit d749038 mends the count of those drops, whose size casts widened before they
+inverted, which a check of the request cycles in the same run now catches. The slice's RTL is unchanged.
+Run top_t11 was built on the RTL of commit 6880bdb, and every later run uses that of commit d749038.
