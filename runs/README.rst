@@ -349,6 +349,24 @@ detailed routing. Their DRC count is the router's own markers, and their cell ar
      - 0
      - 16,646
      - 101,856
+   * - top_t11
+     - trial with the ports' miss holders and the bumps 50 um apart, before the drop counter's mend, routed and finished before the ECO
+     - -807.8 (extracted, one scan link)
+     - -3,191
+     - -41.0 (SS)
+     - 0
+     - 0
+     - not kept
+     - 103,614 after synthesis
+   * - top_t12
+     - the mended RTL, segments started on core flops, clock wires split, global routing
+     - -190.0 (global routes)
+     - -5,866
+     - -24.8
+     - 0
+     - not run
+     - not kept
+     - not kept
 
 Records
 -------
@@ -391,7 +409,7 @@ Records
 - top_t10: both levels rebuilt, the slice signed off again, the top routed with LVT hold mending, finished before its ECO and put through two full sign-off runs that did not end, and its shift workload's power and IR drop.
 - mut1: the bench's check of a miss response in a port's last free place, with the mutant runs at both levels.
 - top_bench8: a miss holder at each port and every owed output cycle repaid, kept, with the hit-latency test and the policies compared.
-- top_t11: both levels rebuilt with the ports' miss holders and the bumps 50 um apart, the slice signed off again, its shift power on random data, and the top routed.
+- top_t11: both levels rebuilt with the ports' miss holders and the bumps 50 um apart, the slice signed off again, its shift power on random data, the top routed as a trial with its views and shift workload, and run top_t12 started on the mended RTL.
 
 Runs p1 to p3 used the RTL of run s1. Runs p4 to p6 each took the RTL as it stood when they started,
 which changed between them, with the flow unchanged but for labels and reports.

@@ -40,20 +40,26 @@ about 18,500 cells. The run below was built before commit d749038 mended the por
 dropped `pipe_req_ready` more often than once for each waiting response. The power-grid stage now sets the bumps on a square 50 um grid, the two rails in a
 checkerboard, so that no two stand closer than 50 um.
 
-Run top_t11 builds the top of this design from committed files ([runs/top_t11.rst](runs/top_t11.rst)).
-ROUTE_STATUS
-It has no final database yet, so this design's top has had no sign-off run, and the top's figures below
-that name run top_t10 come from the earlier design, with the single response queue a port and 189 bumps.
+Run top_t11 built the top with the holder and the new bumps on the RTL before the counter's mend, as a trial
+([runs/top_t11.rst](runs/top_t11.rst)). Global routing ended with no overflow and detailed routing with no
+marker after six rounds. Its routed database, finished without the ECO, reads -807.8 ps of setup at SS, all
+of it one scan link into an APB register, and -41.0 ps of hold at SS. Its shift workload on random data,
+each slice counted at 9.68 mW, gives 112.4 mW and 0.60% of IR drop, which pass. The make targets for the
+top's LEF and Liberty views ran on it. Run top_t12 builds the mended RTL with the segment start and clock
+wire fixes. Its global routing ended with no overflow at -190.0 ps of setup at SS, and it was in detailed
+routing when this was written. No database of the mended design is final, so it has had no sign-off run,
+and the top's figures below that name run top_t10 come from the earlier design, with the single response
+queue a port and 189 bumps.
 On that database 20 of sign-off's checks passed, size, slack, electrical and ir were open, and clocks and sdc
 failed, with no verdict after 5 hours 30 minutes ([runs/top_t10.rst](runs/top_t10.rst)). The flow now builds
 the top's LEF and Liberty views, writes the chain and phase map from the final database, and times
 `scan_en` and `test_mode` on both levels' final databases. None of these has run on a top final database.
 
-These are open beyond the table. The top's shift power and IR drop on random data have not been measured,
-since they need the top's final database. The top's grid crosses the slices' keep-outs on M7 to M9, and its
-abstract bars them. In run top_t11 chain 4's top segment starts on an APB register, whose scan input then
-misses the functional crossing bound by about 1 ns. The tree stage now starts every segment on a core flop,
-which the next build will use.
+These are open beyond the table. The top's shift figures come from the trial, not from the design to hand
+off. The top's grid crosses the slices' keep-outs on M7 to M9, and its
+abstract bars them. In run top_t11 chain 4's top segment started on an APB register, whose scan input then
+missed the functional crossing bound by about 1 ns. The tree stage now starts every segment on a core flop,
+and run top_t12's worst setup at global routing is -190.0 ps.
 
 Sign-off's `equiv` and `rtl` checks hold the slices' scan inputs at 0, as they do `scan_en`, since the top's
 chain stitching rewires those pins and only a slice's scan enable reads them. With that both checks pass on
@@ -86,13 +92,13 @@ run top_t3.
 | Top chains | 8, lengths within 2%, lockup latches at phase crossings | 8 of 7,314 or 7,315 flops at the tree stage, 24 latches | top_t11 |
 | Top clock lines | balanced in func mode | 73.9 ps apart at SS, 32.7 ps at FF | top_t10, earlier design |
 | Top hold buffers | under 8% of cell area | 3.73% in 7,053 buffers | top_t10, earlier design |
-| Top global-route overflow | none | 0 after the tree | top_t11 |
+| Top global-route overflow | none | 0 after the tree | top_t11, top_t12 |
 | Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | not judged on the 50 um bump grid; 2.33% on VDD, 2.40% on VSS with 189 bumps, open | top_t10, earlier design |
 | Top router markers, DRC and LVS | none | 0 markers at detailed routing's end, 159 in the first pass of sign-off's rule check, which then ended in an error for memory, open; DRC and LVS pass | top_t10, earlier design |
-| Top shift power and IR drop, random data | 1.8% a rail | not measured, open; 14.24 mW and 0.34% with each slice at its zeros-shifting 1.66 mW | top_t10, earlier design |
+| Top shift power and IR drop, random data | 1.8% a rail | 112.4 mW, 0.60%, on the trial's routed database | top_t11, before the counter's mend |
 | Top flat timing, every mode | no negative slack | func -241.1 ps setup and -84.4 ps hold at SS, -57.9 ps hold at FF, shift -68.4 ps and capture -84.4 ps hold, open | top_t10, earlier design |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | r6, again in top_t11 |
-| IR drop of both levels at 1.25 times power | 3% | functional peak 3.39%, open; shift not measured at the top | r6 and top_t10, earlier design |
+| IR drop of both levels at 1.25 times power | 3% | functional peak 3.39%, open; shift (0.075% + 0.598%) x 1.25 = 0.84% | r6 and top_t10, earlier design; top_t11 |
 | Top clock arrivals at port registers, clock slew | 50 ps from the mean, 60 ps at TT | 60.1 ps, 55 of 1,347 registers over at SS; 161.3 ps at 14 pins at TT, open | top_t10, earlier design |
 | Top sign-off | SIGNOFF PASS | not signed off; this design has no sign-off run, and top_t10's earlier design had no verdict (20 checks pass, size, slack, electrical and ir open, clocks and sdc fail) | top_t11, top_t10 |
 
