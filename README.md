@@ -13,9 +13,9 @@ distributor, command bus, APB registers, clock and reset control). The specifica
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top, run top_t10](doc/images/nhr_top_route.png)
+![Routed top, run top_t11](doc/images/nhr_top_route.png)
 
-The picture shows the routed and filled top of run top_t10 before its ECO: eight slices in two rows of four, the lower
+The picture shows the routed and filled top of run top_t11's trial before its ECO: eight slices in two rows of four, the lower
 row mirrored so that every slice's south edge and pins face the spine, and the top's own logic in the
 spine. Its placement is in [doc/images/nhr_top_place.png](doc/images/nhr_top_place.png), the spine's
 routing use at placement in [doc/images/nhr_top_spine_congestion.png](doc/images/nhr_top_spine_congestion.png),
