@@ -133,7 +133,8 @@ mux.
        equal the committed ones
      - 500 ps
    * - ``nhr_top``
-     - Measured on the top's final database by ``make test-pins-timing-top``
+     - 511.2 ps after a change of ``scan_en`` and 276.3 ps after a change of ``test_mode``, both at slice 0's
+       phase gate enable in capture mode, on run top_t12's final database
      - 2 ns
 
 Every sign-off mode holds both pins by case analysis, so sign-off does not time these paths.

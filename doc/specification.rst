@@ -599,7 +599,7 @@ pin fewer than two tracks on its layer. The pin script spreads the south pins ac
 order, so ``clk`` lies about 3.6 um west of the die's centre line, where the plan had it on that line.
 
 The top's floorplan check passes on the power grid's database of run top_t11, built on the slice's views
-of run r6. The figures below come from it.
+of run r6. Run top_t12 placed the same floorplan with a spine of 113.35 um and a die 362.61 um high. The figures below come from it.
 
 .. list-table::
    :header-rows: 1
@@ -849,8 +849,8 @@ depth of 32 would have given 37%, and the largest accepted depth of 48 would giv
 Summary
 ~~~~~~~
 
-Results are from the bench's runs in sign-off run top_bench5 and from the flow runs named. No run has
-yet reached routing, so the timing, IR and hold targets are not measured.
+Results are from the bench's runs and from the flow runs named. The layout figures come from the slice of
+run r6 and the top of run top_t12.
 
 .. list-table::
    :header-rows: 1
@@ -886,7 +886,7 @@ yet reached routing, so the timing, IR and hold targets are not measured.
    * - Top cells
      - 18,000, ceiling 36,000
      - Estimate of the plan
-     - 85,339 after synthesis, run top_s1, open
+     - 103,316 after synthesis, run top_t12, open
    * - Slice utilization
      - 53%
      - Box derived from the synthesized cells, see Sizes
@@ -894,15 +894,15 @@ yet reached routing, so the timing, IR and hold targets are not measured.
    * - Port timing
      - The port budgets in the integration notes
      - Registers at the port pins, and one more stage from the north edge to the walk engine
-     - Not yet measured
+     - -113.7 ps of setup at port 3's output clock gate enable in func mode at SS, run top_t12, open
    * - Slice boundary
      - About half the cycle each side
      - Flops on both sides of every slice port
-     - Not yet measured
+     - -221.6 ps of setup into slice 7 and -6.9 ps of hold from slice 5 in flat timing at SS, run top_t12, open
    * - IR drop
      - 2.4% at 1.0 times power
      - 0.6% slice, 1.8% top
-     - Not yet measured
+     - 0.312% slice (run r6), 2.753% top (run top_t12), open
    * - Hold buffers
      - Under 8% of cell area a level
      - SRAM clocks early, the kit's hold delay cells allowed

@@ -359,14 +359,14 @@ detailed routing. Their DRC count is the router's own markers, and their cell ar
      - not kept
      - 103,614 after synthesis
    * - top_t12
-     - the mended RTL, segments started on core flops, clock wires split, global routing
-     - -190.0 (global routes)
-     - -5,866
-     - -24.8
+     - the mended RTL, segments started on core flops, clock wires split, routed with 0 markers, the ECO and its routing, fill, extraction and GDS, sign-off's checks in groups
+     - -171.9 (final, extracted)
+     - -1,333
+     - -1.7 (FF)
      - 0
-     - not run
+     - 0 markers; LVS passes
      - not kept
-     - not kept
+     - 103,316 after synthesis
 
 Records
 -------
@@ -410,6 +410,7 @@ Records
 - mut1: the bench's check of a miss response in a port's last free place, with the mutant runs at both levels.
 - top_bench8: a miss holder at each port and every owed output cycle repaid, kept, with the hit-latency test and the policies compared.
 - top_t11: both levels rebuilt with the ports' miss holders and the bumps 50 um apart, the slice signed off again, its shift power on random data, the top routed as a trial with its views and shift workload, and run top_t12 started on the mended RTL.
+- top_t12: the mended design's top routed, through its ECO and GDS, with its views, chain map, test-pin timing, flat timing and sign-off checks in groups.
 
 Runs p1 to p3 used the RTL of run s1. Runs p4 to p6 each took the RTL as it stood when they started,
 which changed between them, with the flow unchanged but for labels and reports.

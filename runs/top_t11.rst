@@ -176,18 +176,5 @@ and their vias, over each of the eight slices' keep-outs. The integration notes 
 Run top_t12
 -----------
 
-Run top_t12 builds the top again on the mended RTL, with every segment starting on a core flop and the
-clock wires split (``make gds-top TOP=build/nhr_top_fix TOP_CORES=8``, commit 4bc183e). Its power-grid
-database gave the committed bumps (die 735.75 x 362.61 um, 105 bumps). When this was written it was in
-detailed routing:
-
-.. code-block:: text
-
-   repair, after: SS setup WNS -158.4 ps, TNS -842.8 ps, hold WNS 2.2 ps
-   repair, after: FF setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -12.2 ps
-   Total         16357819       2977129           18.20%             0 /  0 /  0
-   route, repaired: SS setup WNS -190.0 ps, TNS -5866.1 ps, hold WNS -16.7 ps
-   route, repaired: FF setup WNS -79.8 ps, TNS -79.8 ps, hold WNS -24.8 ps
-   detailed routing, rounds 0 and 1: 51851, 11597 violations
-
-With the segments starting on core flops, the worst setup is no longer a scan link.
+Run top_t12 built the top again on the mended RTL, with every segment starting on a core flop and the
+clock wires split. Its record is ``runs/top_t12.rst``.

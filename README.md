@@ -13,9 +13,9 @@ distributor, command bus, APB registers, clock and reset control). The specifica
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top, run top_t11](doc/images/nhr_top_route.png)
+![Routed top, run top_t12](doc/images/nhr_top_route.png)
 
-The picture shows the routed and filled top of run top_t11's trial before its ECO: eight slices in two rows of four, the lower
+The picture shows the routed and filled top of run top_t12 after its ECO: eight slices in two rows of four, the lower
 row mirrored so that every slice's south edge and pins face the spine, and the top's own logic in the
 spine. Its placement is in [doc/images/nhr_top_place.png](doc/images/nhr_top_place.png), the spine's
 routing use at placement in [doc/images/nhr_top_spine_congestion.png](doc/images/nhr_top_spine_congestion.png),
@@ -24,42 +24,37 @@ and the routed slice of run r6, as run top_t8 rebuilt it, in [doc/images/nhr_sli
 ## Status
 
 The slice is signed off and the top is not. The RTL was frozen at commit c8abc02 and changed once since, at
-commits d8c0375 and 6880bdb, for a failing hit-latency test ([runs/freeze.rst](runs/freeze.rst)).
+commits d8c0375, 6880bdb and d749038, for a failing hit-latency test ([runs/freeze.rst](runs/freeze.rst)).
 
 The slice of run r6 is signed off. It has been through scan, clock tree, routing, a timing ECO and GDS
 ([runs/r6.rst](runs/r6.rst)). Run top_t11 rebuilt it on a new machine to the figure, and its full sign-off
 run there ends in SIGNOFF PASS ([runs/top_t11.rst](runs/top_t11.rst)). Its chains, flush simulation, hold
 buffers and reset values pass the project's checks. Its utilization after the ECO is 56.4% against 53%,
-which stays open. Its shift workload is now random data shifted through its own chains, 7,315 times, which
-gives 9.68 mW and 0.075% of IR drop, where the earlier workload shifted zeros and gave 1.66 mW.
+which stays open. Its shift workload is random data shifted through its own chains, 7,315 times, which
+gives 9.68 mW and 0.075% of IR drop.
 
-The top's RTL now keeps miss responses in a holder of their own at each port and repays every output cycle
+The top's RTL keeps miss responses in a holder of their own at each port and repays every output cycle
 that a port owes its hits ([runs/top_bench8.rst](runs/top_bench8.rst)). Hits behind clustered miss responses
 took 13 and 14 cycles before and take 10 now, and the functional peak stays near 4.8 G/s. The holders add
-about 18,500 cells. The run below was built before commit d749038 mended the port's drop counter, which had
-dropped `pipe_req_ready` more often than once for each waiting response. The power-grid stage now sets the bumps on a square 50 um grid, the two rails in a
+about 18,500 cells. The power-grid stage sets the bumps on a square 50 um grid, the two rails in a
 checkerboard, so that no two stand closer than 50 um.
 
-Run top_t11 built the top with the holder and the new bumps on the RTL before the counter's mend, as a trial
-([runs/top_t11.rst](runs/top_t11.rst)). Global routing ended with no overflow and detailed routing with no
-marker after six rounds. Its routed database, finished without the ECO, reads -807.8 ps of setup at SS, all
-of it one scan link into an APB register, and -41.0 ps of hold at SS. Its shift workload on random data,
-each slice counted at 9.68 mW, gives 112.4 mW and 0.60% of IR drop, which pass. The make targets for the
-top's LEF and Liberty views ran on it. Run top_t12 builds the mended RTL with the segment start and clock
-wire fixes. Its global routing ended with no overflow at -190.0 ps of setup at SS, and it was in detailed
-routing when this was written. No database of the mended design is final, so it has had no sign-off run,
-and the top's figures below that name run top_t10 come from the earlier design, with the single response
-queue a port and 189 bumps.
-On that database 20 of sign-off's checks passed, size, slack, electrical and ir were open, and clocks and sdc
-failed, with no verdict after 5 hours 30 minutes ([runs/top_t10.rst](runs/top_t10.rst)). The flow now builds
-the top's LEF and Liberty views, writes the chain and phase map from the final database, and times
-`scan_en` and `test_mode` on both levels' final databases. None of these has run on a top final database.
+Run top_t12 laid out this design through detailed routing, its timing ECO, fill, extraction and GDS
+([runs/top_t12.rst](runs/top_t12.rst)). Detailed routing and the ECO's routing ended with no marker. The
+top's LEF, Liberty views and chain map were built from its final database, and `scan_en` and `test_mode`
+need clk low for 511.2 ps after a change at the top. Sign-off's checks ran in groups, since a full run takes
+more than five hours. Lock, structure, design, equiv, rtl, crossings, placement, macros, gatesim, rebuilt,
+parasitics, corners and power pass, and the shift workload's power and IR drop pass (112.7 mW, 0.60%). Size,
+slack, electrical and ir are open under their pending rows. The worst setup miss, -171.1 ps at SS in func
+mode, is a scan link from `scan_in[4]` through four hold buffers that the test modes' hold repair added,
+judging setup room in the test modes only. The functional IR drop is 2.63% on VDD and 2.75% on VSS at the
+slices' own nodes against 1.8%, with 105 bumps where the earlier design had 189. Clocks, sdc, constrained,
+exceptions, grid, routing, drc and lvs were not run on this database, nor a full run, so the top has no
+verdict.
 
-These are open beyond the table. The top's shift figures come from the trial, not from the design to hand
-off. The top's grid crosses the slices' keep-outs on M7 to M9, and its
-abstract bars them. In run top_t11 chain 4's top segment started on an APB register, whose scan input then
-missed the functional crossing bound by about 1 ns. The tree stage now starts every segment on a core flop,
-and run top_t12's worst setup at global routing is -190.0 ps.
+These are open beyond the table. The top's grid crosses the slices' keep-outs on M7 to M9, and its
+abstract bars them. The test modes' hold repair at the tree stage and in the ECO does not judge func mode's
+setup, which the next layout run needs.
 
 Sign-off's `equiv` and `rtl` checks hold the slices' scan inputs at 0, as they do `scan_en`, since the top's
 chain stitching rewires those pins and only a slice's scan enable reads them. With that both checks pass on
@@ -74,7 +69,7 @@ run top_t3.
 | Coverage, lines and branches | 90% | top 98.1% and 97.1%, slice 99.7% and 99.3% | top_bench8 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 20, slice 28 and 19 | top_bench8 |
 | Slice cells | about 24,000 | 23,058 after synthesis | r6 |
-| Top cells | about 18,000 (36,000 ceiling) | 103,614 after synthesis, open | top_t11 |
+| Top cells | about 18,000 (36,000 ceiling) | 103,316 after synthesis, open | top_t12 |
 | Slice utilization over the L | 53% | 56.4% routed, open | r6 |
 | Slice setup and hold, every mode, SS and FF, sign-off | no negative slack | +26.2 ps setup, +10.0 ps hold | r6 |
 | Slice slew, sign-off | 0.32 ns | 0.3151 ns worst | r6 |
@@ -82,23 +77,23 @@ run top_t3.
 | Slice router markers, DRC and LVS | none | 0 markers, DRC and LVS pass | r6 |
 | Slice IR drop at the workload's power | 0.6% a rail (locked share) | 0.25% on VDD, 0.31% on VSS | r6 |
 | Slice shift power and IR drop, random data | 0.6% a rail (locked share) | 9.68 mW, 0.075% | top_t11 |
-| Least time clk stays low after a change of scan_en or test_mode | 500 ps slice, 2 ns top (flow bounds) | slice 169.9 ps; top not measured | top_t11 |
+| Least time clk stays low after a change of scan_en or test_mode | 500 ps slice, 2 ns top (flow bounds) | slice 169.9 ps, top 511.2 ps | top_t11, top_t12 |
 | Slice chains | 16, lengths within 2% | 16 of 248 or 249 flops, 0.40% apart | r6 |
 | Slice hold buffers | under 8% of cell area | 2.31% | r6 |
-| SLVT share | at most 35% of cells | slice 11.0%, top 10.9% | r6, top_t10 earlier design |
+| SLVT share | at most 35% of cells | slice 11.0%, top 17.5% after synthesis | r6, top_t12 |
 | Top channels | at most 12 um | 11.3 to 11.7 um | top_t11 |
-| Top setup and hold, sign-off | no negative slack | func -75.0 ps setup and -58.5 ps hold at SS, -42.9 ps hold at FF, shift and capture -60.4 ps hold at FF, open | top_t10, earlier design |
-| Top slew, sign-off | 0.32 ns | 0.431 ns worst, 104 pins over at SS, open | top_t10, earlier design |
-| Top chains | 8, lengths within 2%, lockup latches at phase crossings | 8 of 7,314 or 7,315 flops at the tree stage, 24 latches | top_t11 |
-| Top clock lines | balanced in func mode | 73.9 ps apart at SS, 32.7 ps at FF | top_t10, earlier design |
+| Top setup and hold, sign-off | no negative slack | func -171.1 ps setup at SS (a scan link), -43.0 ps at scan_out[4], -1.0 ps hold at FF, capture -1.8 ps hold at FF, open | top_t12 |
+| Top slew, sign-off | 0.32 ns | 0.399 ns worst, 15 pins over at SS, open | top_t12 |
+| Top chains | 8, lengths within 2%, lockup latches at phase crossings | 8 of 7,314 or 7,315 flops, 24 latches, matched to the final database | top_t12 |
+| Top clock lines | balanced in func mode | 84.9 ps apart at SS, 47.8 ps at FF | top_t12 |
 | Top hold buffers | under 8% of cell area | 3.73% in 7,053 buffers | top_t10, earlier design |
-| Top global-route overflow | none | 0 after the tree | top_t11, top_t12 |
-| Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | not judged on the 50 um bump grid; 2.33% on VDD, 2.40% on VSS with 189 bumps, open | top_t10, earlier design |
+| Top global-route overflow | none | 0 after the tree | top_t12 |
+| Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 2.63% on VDD, 2.75% on VSS at 409.2 mW with 105 bumps, open; the activity is the workload's, run at its measured rate | top_t12 |
 | Top router markers, DRC and LVS | none | 0 markers at detailed routing's end, 159 in the first pass of sign-off's rule check, which then ended in an error for memory, open; DRC and LVS pass | top_t10, earlier design |
-| Top shift power and IR drop, random data | 1.8% a rail | 112.4 mW, 0.60%, on the trial's routed database | top_t11, before the counter's mend |
-| Top flat timing, every mode | no negative slack | func -241.1 ps setup and -84.4 ps hold at SS, -57.9 ps hold at FF, shift -68.4 ps and capture -84.4 ps hold, open | top_t10, earlier design |
+| Top shift power and IR drop, random data | 1.8% a rail | 112.7 mW, 0.60% | top_t12 |
+| Top flat timing, every mode | no negative slack | func -221.6 ps setup and -29.5 ps hold at SS, -15.0 ps hold at FF, shift -4.4 ps hold at SS, open | top_t12 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | r6, again in top_t11 |
-| IR drop of both levels at 1.25 times power | 3% | functional peak 3.39%, open; shift (0.075% + 0.598%) x 1.25 = 0.84% | r6 and top_t10, earlier design; top_t11 |
+| IR drop of both levels at 1.25 times power | 3% | functional peak (0.312% + 2.753%) x 1.25 = 3.83%, open; shift (0.075% + 0.596%) x 1.25 = 0.84% | r6, top_t12 |
 | Top clock arrivals at port registers, clock slew | 50 ps from the mean, 60 ps at TT | 60.1 ps, 55 of 1,347 registers over at SS; 161.3 ps at 14 pins at TT, open | top_t10, earlier design |
 | Top sign-off | SIGNOFF PASS | not signed off; this design has no sign-off run, and top_t10's earlier design had no verdict (20 checks pass, size, slack, electrical and ir open, clocks and sdc fail) | top_t11, top_t10 |
 
