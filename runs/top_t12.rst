@@ -147,3 +147,25 @@ make rebuilt neither):
    flat_timing: worst setup path across a slice boundary: -221.6 ps  u_req_xbar.g_slice[7].u_queue.read_select[1]$_SDFFE_PN0P_/QN -> u_slice7/u_lookup_pipe.stage1_set_low[12]$_SDFF_PN0_/D (nhr_top to u_slice7)
    flat_timing: worst hold path across a slice boundary: -6.9 ps  u_slice5/cmd_credit$_SDFF_PN0_/QN -> u_cmd_bus.g_slice[5].queue.credit_pulse$_SDFF_PN0_/D (nhr_top to u_slice5)
    flat_timing: nhr_top func FF: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS -15.0 ps, TNS -219.9 ps
+   flat_timing: nhr_top shift SS: setup WNS 273.7 ps, TNS 0.0 ps; hold WNS -4.4 ps, TNS -4.4 ps
+   flat_timing: nhr_top shift FF: setup WNS 684.7 ps, TNS 0.0 ps; hold WNS -2.5 ps, TNS -4.5 ps
+   flat_timing: nhr_top capture SS: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS -29.5 ps, TNS -2289.3 ps
+   flat_timing: nhr_top capture FF: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS -14.9 ps, TNS -206.4 ps
+
+In flat timing the slices' flops are clocked 57 to 119 ps before the mean of the top's flops at SS, slice 0
+earliest. The final stage's own report, from the slice views' insertion delay, puts them 23 to 85 ps before
+it (``final: SS u_slice0/clk reached at 899.2 ps, its registers at 1211.5 ps`` against a mean of 1296.4 ps),
+so the tree's nine lines were not balanced to the views either. The setup misses into slice 7 follow from
+the early capture clock.
+
+Targets
+-------
+
+``make check-targets`` on both final databases (``-o`` on both). The slice's utilization stays open under its
+row, and the top meets its targets:
+
+.. code-block:: text
+
+   PASS slvt: 12.9% of 121809 cells are SLVT, 45474 LVT and 60667 RVT (at most 35%)
+   PASS hold_buffers: 3.80% of cell area, 8367 hold buffers of 743.3 um2 in 19544.3 um2 (under 8%), 254.6 um2 of them serving only scan inputs
+   PASS channels: 12 channels from 11.340 to 11.664 um (at most 12 um)

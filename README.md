@@ -80,18 +80,18 @@ run top_t3.
 | Least time clk stays low after a change of scan_en or test_mode | 500 ps slice, 2 ns top (flow bounds) | slice 169.9 ps, top 511.2 ps | top_t11, top_t12 |
 | Slice chains | 16, lengths within 2% | 16 of 248 or 249 flops, 0.40% apart | r6 |
 | Slice hold buffers | under 8% of cell area | 2.31% | r6 |
-| SLVT share | at most 35% of cells | slice 11.0%, top 17.5% after synthesis | r6, top_t12 |
-| Top channels | at most 12 um | 11.3 to 11.7 um | top_t11 |
+| SLVT share | at most 35% of cells | slice 11.0%, top 12.9% | r6, top_t12 |
+| Top channels | at most 12 um | 11.3 to 11.7 um | top_t12 |
 | Top setup and hold, sign-off | no negative slack | func -171.1 ps setup at SS (a scan link), -43.0 ps at scan_out[4], -1.0 ps hold at FF, capture -1.8 ps hold at FF, open | top_t12 |
 | Top slew, sign-off | 0.32 ns | 0.399 ns worst, 15 pins over at SS, open | top_t12 |
 | Top chains | 8, lengths within 2%, lockup latches at phase crossings | 8 of 7,314 or 7,315 flops, 24 latches, matched to the final database | top_t12 |
 | Top clock lines | balanced in func mode | 84.9 ps apart at SS, 47.8 ps at FF | top_t12 |
-| Top hold buffers | under 8% of cell area | 3.73% in 7,053 buffers | top_t10, earlier design |
+| Top hold buffers | under 8% of cell area | 3.80% in 8,367 buffers | top_t12 |
 | Top global-route overflow | none | 0 after the tree | top_t12 |
 | Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 2.63% on VDD, 2.75% on VSS at 409.2 mW with 105 bumps, open; the activity is the workload's, run at its measured rate | top_t12 |
 | Top router markers, DRC and LVS | none | 0 markers at detailed routing's end, 159 in the first pass of sign-off's rule check, which then ended in an error for memory, open; DRC and LVS pass | top_t10, earlier design |
 | Top shift power and IR drop, random data | 1.8% a rail | 112.7 mW, 0.60% | top_t12 |
-| Top flat timing, every mode | no negative slack | func -221.6 ps setup and -29.5 ps hold at SS, -15.0 ps hold at FF, shift -4.4 ps hold at SS, open | top_t12 |
+| Top flat timing, every mode | no negative slack | func -221.6 ps setup and -29.5 ps hold at SS, -15.0 ps hold at FF, shift -4.4 ps hold, capture -29.5 ps hold, open | top_t12 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | r6, again in top_t11 |
 | IR drop of both levels at 1.25 times power | 3% | functional peak (0.312% + 2.753%) x 1.25 = 3.83%, open; shift (0.075% + 0.596%) x 1.25 = 0.84% | r6, top_t12 |
 | Top clock arrivals at port registers, clock slew | 50 ps from the mean, 60 ps at TT | 60.1 ps, 55 of 1,347 registers over at SS; 161.3 ps at 14 pins at TT, open | top_t10, earlier design |
