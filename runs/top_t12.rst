@@ -118,6 +118,9 @@ folder, on ``build/nhr_top/final.odb`` and ``final.gds`` of this run:
    PASS  ir           2 of 2 items passed
    figures: power_mw=112.67 ir_drop_pct=0.596
 
+   signoff run signoff/nhr_top.toml --only drc,lvs --out build/signoff/nhr_top.decks -j 4
+   PASS  lvs          7 of 7 items passed, 1091 s
+
 The shift and capture modes repeat func mode's slew misses. Both hold misses are one input port into the
 walk engine at FF, by 1.0 and 1.8 ps.
 
@@ -169,3 +172,19 @@ row, and the top meets its targets:
    PASS slvt: 12.9% of 121809 cells are SLVT, 45474 LVT and 60667 RVT (at most 35%)
    PASS hold_buffers: 3.80% of cell area, 8367 hold buffers of 743.3 um2 in 19544.3 um2 (under 8%), 254.6 um2 of them serving only scan inputs
    PASS channels: 12 channels from 11.340 to 11.664 um (at most 12 um)
+
+Not run or not ended
+--------------------
+
+- The timing group's clocks, sdc, constrained and exceptions checks wait on sign-off's timing audits, about 50
+  minutes a mode, and had not ended when this record was written. Neither had drc, after 120 of its 548
+  windows in 20 minutes.
+- Grid, routing, antenna, levels, goals, faults and record were not run on this database, and no full run
+  was made, so the top has no verdict. Bench, coverage and mutants ran on the same RTL in CI and pass.
+- The worst setup misses were not mended. A second ECO round with its routing, fill and a new timing run
+  takes about two hours here. The test modes' hold repair, at the tree stage and in the ECO, judges setup
+  room in shift and capture mode only, and needs to see func mode's setup on the scan inputs' links before
+  the next layout run.
+- ``make flat-timing`` first restarted the slice's global placement in this build folder, since that stage's
+  stamp no longer matched its inputs, for a cause that was not traced. It was stopped in placement and run
+  again with ``-o`` on both final databases. The slice's final files are unchanged.

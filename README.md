@@ -48,9 +48,10 @@ parasitics, corners and power pass, and the shift workload's power and IR drop p
 slack, electrical and ir are open under their pending rows. The worst setup miss, -171.1 ps at SS in func
 mode, is a scan link from `scan_in[4]` through four hold buffers that the test modes' hold repair added,
 judging setup room in the test modes only. The functional IR drop is 2.63% on VDD and 2.75% on VSS at the
-slices' own nodes against 1.8%, with 105 bumps where the earlier design had 189. Clocks, sdc, constrained,
-exceptions, grid, routing, drc and lvs were not run on this database, nor a full run, so the top has no
-verdict.
+slices' own nodes against 1.8%, with 105 bumps where the earlier design had 189. LVS passes. Clocks, sdc,
+constrained, exceptions and drc had not ended at landing. Bench, coverage and mutants pass on this RTL in CI.
+Grid, routing, antenna, levels, goals, faults and record were not run on this database, and no full run was
+made, so the top has no verdict.
 
 These are open beyond the table. The top's grid crosses the slices' keep-outs on M7 to M9, and its
 abstract bars them. The test modes' hold repair at the tree stage and in the ECO does not judge func mode's
@@ -58,7 +59,7 @@ setup, which the next layout run needs.
 
 Sign-off's `equiv` and `rtl` checks hold the slices' scan inputs at 0, as they do `scan_en`, since the top's
 chain stitching rewires those pins and only a slice's scan enable reads them. With that both checks pass on
-run top_t3.
+run top_t12.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -89,13 +90,13 @@ run top_t3.
 | Top hold buffers | under 8% of cell area | 3.80% in 8,367 buffers | top_t12 |
 | Top global-route overflow | none | 0 after the tree | top_t12 |
 | Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 2.63% on VDD, 2.75% on VSS at 409.2 mW with 105 bumps, open; the activity is the workload's, run at its measured rate | top_t12 |
-| Top router markers, DRC and LVS | none | 0 markers at detailed routing's end, 159 in the first pass of sign-off's rule check, which then ended in an error for memory, open; DRC and LVS pass | top_t10, earlier design |
+| Top router markers, DRC and LVS | none | 0 markers after detailed routing and after the ECO's routing, LVS passes; DRC had not ended at landing, and sign-off's routing check was not run | top_t12 |
 | Top shift power and IR drop, random data | 1.8% a rail | 112.7 mW, 0.60% | top_t12 |
 | Top flat timing, every mode | no negative slack | func -221.6 ps setup and -29.5 ps hold at SS, -15.0 ps hold at FF, shift -4.4 ps hold, capture -29.5 ps hold, open | top_t12 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | r6, again in top_t11 |
 | IR drop of both levels at 1.25 times power | 3% | functional peak (0.312% + 2.753%) x 1.25 = 3.83%, open; shift (0.075% + 0.596%) x 1.25 = 0.84% | r6, top_t12 |
-| Top clock arrivals at port registers, clock slew | 50 ps from the mean, 60 ps at TT | 60.1 ps, 55 of 1,347 registers over at SS; 161.3 ps at 14 pins at TT, open | top_t10, earlier design |
-| Top sign-off | SIGNOFF PASS | not signed off; this design has no sign-off run, and top_t10's earlier design had no verdict (20 checks pass, size, slack, electrical and ir open, clocks and sdc fail) | top_t11, top_t10 |
+| Top clock arrivals at port registers, clock slew | 50 ps from the mean, 60 ps at TT | not ended on run top_t12; on the earlier design 60.1 ps, 55 of 1,347 registers over at SS, and 161.3 ps at 14 pins at TT, open | top_t10, earlier design |
+| Top sign-off | SIGNOFF PASS | not signed off; checks in groups, 14 pass, size, slack, electrical and ir open, the rest not run or not ended, no full run | top_t12 |
 
 Figures at the macros rest on their typical-only Liberty and are estimates. Run records are in
 [runs/](runs/README.rst).
