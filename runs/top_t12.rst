@@ -128,7 +128,10 @@ The worst setup path is a scan link timed in func mode. ``scan_in[4]`` reaches t
 segment, the core reset synchroniser's last stage, through four HB4 hold buffers of about 110 ps each that
 the test modes' hold repair put there. In func mode sign-off gives the scan inputs half a cycle, and the
 SDFH flop's scan input keeps its setup arc with ``scan_en`` held low, so the link misses by 171 ps. The flow's
-hold repair judges the setup room of shift and capture mode only, where the link has 2 ns. The next worst
+hold repair judges the setup room of shift and capture mode only, where the link has 2 ns. A timing session
+on the final database in shift mode at FF shows why the link needs them: its budget counts from a register
+on slice 0's phase line, and the top's line clocks the synchroniser later, so the four buffers, about 150 ps
+at FF, leave 56.6 ps of hold. At SS they take about 450 ps. The next worst
 endpoint is port 3's output clock gate enable (-113.7 ps), whose path comes from ``pipe_rsp_ready[3]``
 after 400 ps of input delay and about 270 ps of wire, into a gate clocked about 310 ps before the mean port
 register. Then come the walk engine's response registers from ``tbl_rsp_data`` (-66.6 ps).
