@@ -102,14 +102,14 @@ Every accepted request gets exactly one response on the same port. Responses lea
 You match them by the sequence tag.
 
 Hit latency is counted from the edge that accepts the request (cycle 0) to the edge that raises
-``pipe_rsp_valid`` for its response. A response with status ``HIT`` takes 10 cycles when the home
-slice's request queue is empty, no hit waits ahead of it in the port's response queue and
-``pipe_rsp_ready`` is high. Miss responses wait apart from hits at the port and leave only in cycles with
-no hit to send, so they never delay a hit. A hit that lands beside another delays the hits behind it by
-one cycle until the port has repaid that cycle (see Where requests meet). The limit is 12 cycles. A hit
-that queues behind other ports' requests at its home slice, or gives way there to a miss response, takes
-longer, and so does a hit behind three or more hits that land beside others at its port within ten
-cycles.
+``pipe_rsp_valid`` for its response. A response with status ``HIT`` takes 10 cycles when it meets no
+fill, miss response or other port's request at its home slice and ``pipe_rsp_ready`` is high. Such a
+hit arrives on time at its port and leaves ahead of every hit that was delayed on its way. Miss
+responses wait apart from hits at the port and leave only in cycles with no hit to send, so they never
+delay a hit. The limit is 12 cycles. A hit that queues behind other ports' requests or fills at its home
+slice, or gives way there to a miss response, may take longer, and so may a hit while
+``pipe_rsp_ready`` is low. Delayed hits wait at the port until it has repaid the output cycles they owe
+(see Where requests meet).
 
 Response status
 ~~~~~~~~~~~~~~~
@@ -436,13 +436,20 @@ reset. Where it says that the order or the outcome is free, either one is correc
    * - A hit and a miss response for one port
      - A port lands up to two responses a cycle. Among the responses offered to it in one cycle, hits
        rank ahead of miss responses, so a miss response takes a landing slot that no hit needs and
-       never displaces a hit. At the port, hits leave in the order they landed, and the order of two
-       that land in one cycle is free. Miss responses wait in a six-entry holder and leave in their
-       order of landing, in cycles with no hit to send. For each response that waits at the port,
+       never displaces a hit. At the port, delayed hits leave in the order they landed, and the order
+       of two that land in one cycle is free. Miss responses wait in a six-entry holder and leave in
+       their order of landing, in cycles with no hit to send. For each response that waits at the port,
        ``pipe_req_ready`` drops for one cycle, which leaves a free output cycle ten cycles later. In the
        slice's response arbiter a hit goes ahead of a miss response, but a miss response that has
        waited 16 cycles goes ahead of hits for one cycle, and the hit that gives way leaves one cycle
        later. Every miss response leaves even under a steady stream of hits.
+   * - An on-time hit and delayed hits for one port
+     - A hit that arrives on time goes to the output register ahead of every hit in the port's queue,
+       and delayed hits leave in cycles with no on-time hit to send. A hit arrives on time when its
+       column receives it exactly as many cycles after acceptance as a hit that waited nowhere. The
+       landing slots rank on-time and delayed hits alike, so an on-time hit waits at its column when
+       two delayed hits for its port rank ahead of it in one cycle, or while delayed hits fill the
+       port's queue.
    * - Updates and ``FLUSH`` writes
      - The distributor takes one at a time in the order they arrive, and the order of two that arrive
        in one cycle is free. Each takes effect as if alone. A lookup accepted after a ``FLUSH`` write

@@ -66,7 +66,7 @@ Units
      - Function
    * - top
      - ``nhr_port_in`` (8)
-     - Input register, hash, two-entry request buffer, registered ready
+     - Input register, hash, two-entry request buffer, registered ready, due line of accepted tags
    * - top
      - ``nhr_req_xbar``
      - One lane a port along the spine, a skid buffer a lane at each column, and at each slice an
@@ -74,8 +74,8 @@ Units
    * - top
      - ``nhr_rsp_xbar``
      - A response register and a two-entry wait buffer a slice at its column, and at each port up to
-       two landings a cycle, hits into an 8-entry queue ahead of the output register and miss
-       responses into a 6-entry holder beside it
+       two landings a cycle, on-time hits past the queue, other hits into an 8-entry queue ahead of
+       the output register and miss responses into a 6-entry holder beside it
    * - top
      - ``nhr_walk_engine``
      - ``WALK_CONTEXTS`` walk contexts, credit counter, table requests and responses, fill and error
@@ -233,13 +233,22 @@ no hit to send, so a miss response never delays a hit. A port opens only the slo
 holder and output register can hold, so ``pipe_rsp_ready`` low stalls the port's responses without
 loss, and every ready is registered.
 
-Each response that waits at a port, a miss response in the holder or a hit that landed beside another,
-is an output cycle owed to the hits behind it. That port's ``nhr_port_in`` drops ``pipe_req_ready`` for
-one cycle for each, counting the drops of the last eleven cycles, whose free output cycles are still
-on their way. Each drop leaves a free output cycle 10 cycles later, so the queue and the holder drain
-back. The holder keeps miss responses from adding to the cycles owed. Hits that waited at their home
-slice still do, and three or more of them landing beside others within ten cycles take a hit behind
-them past 12 cycles.
+A hit that met nothing on its way arrives on time, and leaves ahead of the hits that were delayed. Each
+``nhr_port_in`` keeps a due line of seven registers, through which the tag of each accepted request
+moves one register a cycle. A hit that reaches its column in the cycle in which its port's due line
+ends in its tag is marked on time. At the port an on-time hit goes straight to the output register,
+past any hits in the queue, and is not written to the queue. If ``pipe_rsp_ready`` holds the output
+register, it waits in a one-entry on-time register, which goes first once the output register is free.
+Whether a hit overtakes depends only on registers, so the late ``pipe_rsp_ready`` selects no queue
+write. The mark plays no part in the ranking at the column. Ranking on-time hits first would hold back
+the delayed hits of busy slices, and stall those slices.
+
+Each response that waits at a port, a miss response in the holder, a delayed hit in the queue or a hit
+held in the on-time register, is an output cycle owed. That port's ``nhr_port_in`` drops
+``pipe_req_ready`` for one cycle for each, counting the drops of the last eleven cycles, whose free
+output cycles are still on their way. Each drop leaves a free output cycle 10 cycles later, in which
+the queue and the holder drain. Since on-time hits pass the queue, the cycles owed delay only responses
+that were already delayed.
 
 This departs from the plan, which merged each port's responses onto one lane, one landing a cycle,
 with a one-entry miss-response holder a lane and the 16-cycle ageing at each lane merge. With one

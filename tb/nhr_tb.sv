@@ -1943,6 +1943,7 @@ module nhr_tb;
     for (int p = 0; p < PORTS; p++) begin
       miss_holder_pulses(p);
     end
+    delayed_hits();
     print_summary();
     check_counters();
   endtask
@@ -2111,6 +2112,167 @@ module nhr_tb;
     print_summary();
     apb_expect(REG_WALK_ERRORS, 32'(error_walks), "WALK_ERRORS");
     check_counters();
+  endtask
+
+  // Send one port's stream of lookups, one a cycle, and wait for every response
+  // Hits of the quiet slices are bound to 12 cycles. The fill slices' hits may
+  // wait at their own slice behind its fills, so only their largest latency is
+  // shown.
+  task automatic send_quiet_stream(input int port, ref logic [31:0] stream [$], input int quiet [$],
+                                   input string what);
+    int taken;
+    longint first_taken;
+    longint last_taken;
+    int quiet_worst;
+    int fill_worst;
+    bit is_quiet;
+
+    for (int s = 0; s < SLICES; s++) begin
+      board.slice_max_hit_latency[s] = 0;
+    end
+    foreach (stream[i]) begin
+      send(port, stream[i]);
+    end
+    taken = 0;
+    first_taken = -1;
+    last_taken = -1;
+    while (taken < stream.size()) begin
+      @(posedge clk);
+      if (pipe_req_valid[port] && pipe_req_ready[port]) begin
+        if (first_taken < 0) begin
+          first_taken = cycle;
+        end
+        last_taken = cycle;
+        taken++;
+      end
+    end
+    wait_quiet(what, 2000);
+
+    // Report the worst latencies
+    quiet_worst = 0;
+    fill_worst = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      is_quiet = 1'b0;
+      foreach (quiet[i]) begin
+        is_quiet |= (quiet[i] == s);
+      end
+      if (is_quiet && board.slice_max_hit_latency[s] > quiet_worst) begin
+        quiet_worst = board.slice_max_hit_latency[s];
+      end else if (!is_quiet && board.slice_max_hit_latency[s] > fill_worst) begin
+        fill_worst = board.slice_max_hit_latency[s];
+      end
+    end
+    $display("[%0d] delayed_hits: %s, %0d requests taken over %0d cycles, quiet slices' hits took %0d cycles at most, the others %0d",
+             cycle, what, stream.size(), last_taken - first_taken + 1, quiet_worst, fill_worst);
+    board.latency_bound.delete();
+    expect_hit('0, 1'b0);
+  endtask
+
+  // One port sends 240 lookups, one a cycle. Stream cycles from 27 carry
+  // uncached heads of one fill slice, each a chain of one adjacency element,
+  // and cycles 69 to 98, moved on by a shift, carry cached heads of the same
+  // slice, whose hits then wait at it behind the fills. Every other cycle
+  // carries a cached head of five quiet slices in turn. The delayed hits land
+  // at the port beside the quiet slices' hits, which still take 12 cycles at
+  // most.
+  task automatic stream_beside_delayed_hits(input int port, input int fill_slice, input int quiet [$],
+                                            input int misses, input int shift);
+    logic [31:0] stream [$];
+    logic [31:0] uncached [$];
+    logic [31:0] head;
+    int quiet_taken;
+    int fill_taken;
+    int slice;
+
+    for (int i = 0; i < misses; i++) begin
+      uncached.push_back(chains.make_head(fill_slice, 1, -2));
+    end
+
+    // Build the stream
+    quiet_taken = 0;
+    fill_taken = 0;
+    for (int i = 0; i < 240; i++) begin
+      if (i >= 27 && i < 27 + misses) begin
+        head = uncached[i - 27];
+      end else if (i >= 69 + shift && i < 99 + shift) begin
+        head = hot[fill_slice][fill_taken % hot[fill_slice].size()];
+        expect_hit(head, 1'b1);
+        fill_taken++;
+      end else begin
+        slice = quiet[quiet_taken % quiet.size()];
+        head = hot[slice][(quiet_taken / quiet.size()) % hot[slice].size()];
+        expect_hit(head, 1'b1);
+        board.latency_bound[head] = 12;
+        quiet_taken++;
+      end
+      stream.push_back(head);
+    end
+    send_quiet_stream(port, stream, quiet,
+                      $sformatf("port %0d, %0d fills of slice %0d, its run of hits from cycle %0d", port, misses,
+                                fill_slice, 69 + shift));
+  endtask
+
+  // One port sends 240 lookups, one a cycle, to three fill slices and one
+  // quiet slice in turn. From stream cycle 27 the first two turns of each fill
+  // slice carry uncached heads. The quiet slice's hits take 12 cycles at most.
+  task automatic stream_among_fill_slices(input int port, input int fill [$], input int quiet_slice);
+    logic [31:0] stream [$];
+    logic [31:0] head;
+    int order [$];
+    int taken [SLICES];
+    int uncached [SLICES];
+    int slice;
+    int quiet [$];
+
+    order = fill;
+    order.push_back(quiet_slice);
+    quiet.push_back(quiet_slice);
+    for (int s = 0; s < SLICES; s++) begin
+      taken[s] = 0;
+      uncached[s] = 0;
+    end
+
+    // Build the stream
+    for (int i = 0; i < 240; i++) begin
+      slice = order[i % order.size()];
+      if (slice != quiet_slice && i >= 27 && uncached[slice] < 2) begin
+        head = chains.make_head(slice, 1, -2);
+        uncached[slice]++;
+      end else begin
+        head = hot[slice][taken[slice] % hot[slice].size()];
+        expect_hit(head, 1'b1);
+        if (slice == quiet_slice) begin
+          board.latency_bound[head] = 12;
+        end
+        taken[slice]++;
+      end
+      stream.push_back(head);
+    end
+    send_quiet_stream(port, stream, quiet,
+                      $sformatf("port %0d, fill slices %0d, %0d and %0d, quiet slice %0d", port, fill[0], fill[1],
+                                fill[2], quiet_slice));
+  endtask
+
+  // Hold the quiet slices' hits to 12 cycles beside hits delayed at their own slice
+  task automatic delayed_hits();
+    int quiet [$];
+
+    // the stream traced on port 3
+    stream_beside_delayed_hits(3, 5, '{7, 0, 2, 4, 3}, 2, 0);
+
+    // more fills and later runs, on every port
+    for (int i = 0; i < 32; i++) begin
+      quiet.delete();
+      for (int k = 2; k < 7; k++) begin
+        quiet.push_back((i + k) % SLICES);
+      end
+      stream_beside_delayed_hits(i % PORTS, i % SLICES, quiet, 2 + i % 4, i / 4);
+    end
+
+    // three fill slices and one quiet slice in turn
+    for (int p = 0; p < PORTS; p++) begin
+      stream_among_fill_slices(p, '{p, (p + 1) % SLICES, (p + 2) % SLICES}, (p + 4) % SLICES);
+    end
   endtask
 
   task automatic test_backpressure();

@@ -514,6 +514,7 @@ package nhr_tb_pkg;
     longint window_misses;
     longint window_accepted;
     int max_hit_latency;
+    int slice_max_hit_latency [SLICES];
     int max_miss_latency;
     int hit_latency_limit;
     int latency_bound [logic [31:0]];
@@ -544,6 +545,7 @@ package nhr_tb_pkg;
       for (int s = 0; s < SLICES; s++) begin
         slice_responses[s] = 0;
         slice_last_miss[s] = 0;
+        slice_max_hit_latency[s] = 0;
       end
     endfunction
 
@@ -661,6 +663,9 @@ package nhr_tb_pkg;
         end
         if (latency > max_hit_latency) begin
           max_hit_latency = latency;
+        end
+        if (latency > slice_max_hit_latency[slice]) begin
+          slice_max_hit_latency[slice] = latency;
         end
         if (hit_latency_limit > 0 && latency > hit_latency_limit) begin
           fail($sformatf("port %0d tag %04h head %08h: HIT after %0d cycles, limit %0d", port, tag, entry.head,

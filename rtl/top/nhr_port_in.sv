@@ -13,6 +13,8 @@ module nhr_port_in
 
   input  logic [3:0]           backlog,
   output logic                 accepted,
+  output logic                 due_valid,
+  output logic [SEQ_BITS-1:0]  due_tag,
 
   output logic                 lane_valid,
   output logic [KEY_BITS-1:0]  lane_key,
@@ -22,6 +24,7 @@ module nhr_port_in
 );
 
   localparam int ENTRY_BITS = KEY_BITS + 3 + SEQ_BITS;
+  localparam int DUE_STAGES = 7;
 
   logic                  accept;
   logic                  input_clk;
@@ -48,6 +51,8 @@ module nhr_port_in
   logic                  dropped;
   logic [4:0]            drops_on_way;
   logic                  repay;
+  logic [DUE_STAGES-1:0] due_line_valid;
+  logic [SEQ_BITS-1:0]   due_line_tag [DUE_STAGES];
 
   // Register the port
   assign accept = pipe_req_valid & pipe_req_ready;
@@ -106,6 +111,34 @@ module nhr_port_in
     buffer_second <= new_entry;
   end
 
+  // Delay each accepted tag to its hit's arrival
+  // A hit that meets nothing on its way reaches its column of the response crossbar while its tag leaves this
+  // line, which lets the crossbar tell it from hits that were delayed.
+  for (genvar k = 0; k < DUE_STAGES; k++) begin : g_due
+    logic due_load;
+    logic due_clk;
+
+    assign due_load = (k == 0) ? accepted : due_line_valid[k-1];
+
+    nhr_clock_gate u_gate (
+      .clk(clk),
+      .enable(due_load),
+      .test_enable(scan_en),
+      .gated_clk(due_clk)
+    );
+
+    logic [SEQ_BITS-1:0] stored;
+
+    always_ff @(posedge due_clk) begin
+      stored <= (k == 0) ? input_tag : due_line_tag[k-1];
+    end
+
+    assign due_line_tag[k] = stored;
+  end
+
+  assign due_valid = due_line_valid[DUE_STAGES-1];
+  assign due_tag = due_line_tag[DUE_STAGES-1];
+
   // Count the ready drops still on their way
   // A request refused in this cycle leaves a free output cycle 11 edges later, which is when the port
   // stage's backlog shows it, so a drop counts for this cycle and the ten before.
@@ -124,6 +157,7 @@ module nhr_port_in
       accepted <= 1'b0;
       drop_history <= '0;
       drops_recent <= '0;
+      due_line_valid <= '0;
     end else begin
       input_valid <= input_valid_next;
       buffer_valid <= buffer_valid_next;
@@ -131,6 +165,7 @@ module nhr_port_in
       accepted <= accept;
       drop_history <= {drop_history[8:0], dropped};
       drops_recent <= drops_recent + 4'(dropped) - 4'(drop_history[9]);
+      due_line_valid <= {due_line_valid[DUE_STAGES-2:0], accepted};
     end
   end
 

@@ -13,6 +13,9 @@ module nhr_rsp_xbar
   input  logic [NUM_SLICES*STATUS_BITS-1:0]   rsp_status,
   input  logic [NUM_SLICES*RESULT_BITS-1:0]   rsp_result,
 
+  input  logic [NUM_PORTS-1:0]                due_valid,
+  input  logic [NUM_PORTS*SEQ_BITS-1:0]       due_tag,
+
   output logic [NUM_PORTS*4-1:0]              backlog,
   output logic [NUM_PORTS-1:0]                miss_returned,
 
@@ -32,6 +35,7 @@ module nhr_rsp_xbar
   logic [NUM_SLICES-1:0][NUM_PORTS-1:0] send_target;
   logic [NUM_PORTS-1:0][NUM_SLICES-1:0] port_arrival;
   logic [NUM_SLICES-1:0]            send_hit;
+  logic [NUM_SLICES-1:0]            send_on_time;
   logic [NUM_SLICES*ENTRY_BITS-1:0] send_entry;
   logic [NUM_PORTS-1:0]             open_one;
   logic [NUM_PORTS-1:0]             open_two;
@@ -63,6 +67,8 @@ module nhr_rsp_xbar
       .rsp_port(rsp_port[s*PORT_BITS +: PORT_BITS]),
       .rsp_status(rsp_status[s*STATUS_BITS +: STATUS_BITS]),
       .rsp_result(rsp_result[s*RESULT_BITS +: RESULT_BITS]),
+      .due_valid(due_valid),
+      .due_tag(due_tag),
       .offer_valid(offer_valid[s]),
       .offer_port(offer_port[s*PORT_BITS +: PORT_BITS]),
       .offer_hit(offer_hit[s]),
@@ -76,6 +82,7 @@ module nhr_rsp_xbar
       .miss_two(miss_two),
       .send_target(send_target[s]),
       .send_hit(send_hit[s]),
+      .send_on_time(send_on_time[s]),
       .send_entry(send_entry[s*ENTRY_BITS +: ENTRY_BITS])
     );
   end
@@ -92,6 +99,7 @@ module nhr_rsp_xbar
       .scan_en(scan_en),
       .arrival(port_arrival[p]),
       .send_hit(send_hit),
+      .send_on_time(send_on_time),
       .send_entry(send_entry),
       .open_one(open_one[p]),
       .open_two(open_two[p]),

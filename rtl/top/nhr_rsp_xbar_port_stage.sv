@@ -8,6 +8,7 @@ module nhr_rsp_xbar_port_stage
 
   input  logic [NUM_SLICES-1:0]                 arrival,
   input  logic [NUM_SLICES-1:0]                 send_hit,
+  input  logic [NUM_SLICES-1:0]                 send_on_time,
   input  logic [NUM_SLICES*(STATUS_BITS+SEQ_BITS+RESULT_BITS)-1:0] send_entry,
   output logic                                  open_one,
   output logic                                  open_two,
@@ -38,6 +39,19 @@ module nhr_rsp_xbar_port_stage
   logic [ENTRY_BITS-1:0]            last_entry;
   logic                             first_hit;
   logic                             last_hit;
+  logic                             first_on_time;
+  logic                             last_on_time;
+  logic                             overtake;
+  logic                             overtake_first;
+  logic [ENTRY_BITS-1:0]            overtake_entry;
+  logic                             queue_first;
+  logic                             queue_last;
+  logic                             on_time_valid;
+  logic                             on_time_clk;
+  logic [ENTRY_BITS-1:0]            on_time_entry;
+  logic [1:0]                       output_free;
+  logic [1:0]                       on_time_sent;
+  logic [1:0]                       on_time_valid_next;
 
   logic                             hit_land_first;
   logic                             hit_land_last;
@@ -96,6 +110,8 @@ module nhr_rsp_xbar_port_stage
   assign land_last = (first_arrival != last_arrival);
   assign first_hit = (first_arrival & send_hit) != '0;
   assign last_hit = (last_arrival & send_hit) != '0;
+  assign first_on_time = land_first & ((first_arrival & send_on_time) != '0);
+  assign last_on_time = land_last & ((last_arrival & send_on_time) != '0);
 
   always_comb begin
     first_entry = '0;
@@ -110,11 +126,34 @@ module nhr_rsp_xbar_port_stage
     end
   end
 
-  // Sort the arrivals into hits and miss responses
+  // Let an on-time hit overtake the queue
+  // A hit that arrived on time leaves ahead of every hit that waits in the queue, since those were delayed on
+  // their way and the on-time hit would otherwise inherit their delay. The overtaking hit is kept in its own
+  // register when the output register is full, and stays there only while pipe_rsp_ready is low. Whether it
+  // overtakes depends on registers alone, not on the late pipe_rsp_ready. While that register holds a hit,
+  // new hits take the queue.
+  assign overtake = (first_on_time | last_on_time) & ~on_time_valid;
+  assign overtake_first = first_on_time;
+  assign overtake_entry = overtake_first ? first_entry : last_entry;
+
+  nhr_clock_gate u_on_time_gate (
+    .clk(clk),
+    .enable(overtake & pipe_rsp_valid),
+    .test_enable(scan_en),
+    .gated_clk(on_time_clk)
+  );
+
+  always_ff @(posedge on_time_clk) begin
+    on_time_entry <= overtake_entry;
+  end
+
+  // Sort the other arrivals into hits and miss responses
   // With one arrival the first and the last are the same response, so only the first lands.
-  assign hit_land_first = land_first & (first_hit | (land_last & last_hit));
-  assign hit_land_last = land_last & first_hit & last_hit;
-  assign hit_first_entry = first_hit ? first_entry : last_entry;
+  assign queue_first = land_first & first_hit & ~(overtake & overtake_first);
+  assign queue_last = land_last & last_hit & ~(overtake & ~overtake_first);
+  assign hit_land_first = queue_first | queue_last;
+  assign hit_land_last = queue_first & queue_last;
+  assign hit_first_entry = queue_first ? first_entry : last_entry;
   assign miss_land_first = land_first & (~first_hit | (land_last & ~last_hit));
   assign miss_land_last = land_last & ~first_hit & ~last_hit;
   assign miss_first_entry = first_hit ? last_entry : first_entry;
@@ -160,22 +199,26 @@ module nhr_rsp_xbar_port_stage
   );
 
   // Load the output register
+  // The held on-time hit goes first, then an overtaking one, then the queue, then the miss holder.
   // A hit that lands at an empty queue goes straight to the output register, which keeps the hit path at
   // ten edges. It is still written to the queue, and the read side steps past it in the same cycle.
   assign hit_waiting = (hit_count != '0) | hit_land_first;
   assign miss_waiting = (miss_count != '0);
 
   for (genvar ready = 0; ready < 2; ready++) begin : g_read
-    logic output_free;
-
-    assign output_free = ~pipe_rsp_valid | (ready == 1);
-    assign hit_read[ready] = hit_waiting & output_free;
-    assign miss_read[ready] = ~hit_waiting & miss_waiting & output_free;
+    assign output_free[ready] = ~pipe_rsp_valid | (ready == 1);
+    assign on_time_sent[ready] = (on_time_valid | overtake) & output_free[ready];
+    assign on_time_valid_next[ready] = (on_time_valid | overtake) & ~output_free[ready];
+    assign hit_read[ready] = ~on_time_valid & ~overtake & hit_waiting & output_free[ready];
+    assign miss_read[ready] = ~on_time_valid & ~overtake & ~hit_waiting & miss_waiting & output_free[ready];
   end
 
   assign pop = pipe_rsp_valid & pipe_rsp_ready;
-  assign output_load = (hit_waiting | miss_waiting) & (~pipe_rsp_valid | pop);
-  assign output_entry = ~hit_waiting ? miss_head : (hit_count == '0) ? hit_first_entry : hit_head;
+  assign output_load = (on_time_valid | overtake | hit_waiting | miss_waiting) & (~pipe_rsp_valid | pop);
+  assign output_entry = on_time_valid ? on_time_entry
+                      : overtake ? overtake_entry
+                      : ~hit_waiting ? miss_head
+                      : (hit_count == '0) ? hit_first_entry : hit_head;
   assign output_valid_next = output_load | (pipe_rsp_valid & ~pop);
 
   nhr_clock_gate u_output_gate (
@@ -194,6 +237,7 @@ module nhr_rsp_xbar_port_stage
   // The count assumes no drain in between, because pipe_rsp_ready may stay low.
   // pipe_rsp_ready comes late from the port pin, so the count is worked out for both of its values and
   // selected by it last. Either slot may bring a hit or a miss response, so each queue counts both.
+  // A held on-time hit takes one of the queue's places, since the next hit may need the queue.
   assign open_count = COUNT_BITS'(open_one) + COUNT_BITS'(open_two);
   assign miss_open_count = COUNT_BITS'(open_one & miss_one) + COUNT_BITS'(open_two & miss_two);
 
@@ -207,8 +251,8 @@ module nhr_rsp_xbar_port_stage
     logic                  miss_fits_one;
     logic                  miss_fits_two;
 
-    assign valid_next = hit_read[ready] | miss_read[ready] | (pipe_rsp_valid & (ready == 0));
-    assign held = hit_count_next[ready] + COUNT_BITS'(valid_next);
+    assign valid_next = on_time_sent[ready] | hit_read[ready] | miss_read[ready] | (pipe_rsp_valid & (ready == 0));
+    assign held = hit_count_next[ready] + COUNT_BITS'(valid_next) + COUNT_BITS'(on_time_valid_next[ready]);
     assign space = (COUNT_BITS+1)'(CAPACITY) - (COUNT_BITS+1)'(held) - (COUNT_BITS+1)'(open_count);
     assign fits_one = ~space[COUNT_BITS] & (space != '0);
     assign fits_two = ~space[COUNT_BITS] & (space > (COUNT_BITS+1)'(1));
@@ -224,12 +268,14 @@ module nhr_rsp_xbar_port_stage
   assign miss_two_next = pipe_rsp_ready ? g_ready[1].miss_fits_two : g_ready[0].miss_fits_two;
 
   // Report the cycles owed
-  // Every response that waits in either queue while pipe_rsp_ready is high needs a free output cycle.
-  assign backlog = 4'(hit_count) + 4'(miss_count);
+  // Every response that waits in either queue or the on-time register while pipe_rsp_ready is high needs a
+  // free output cycle.
+  assign backlog = 4'(hit_count) + 4'(miss_count) + 4'(on_time_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pipe_rsp_valid <= 1'b0;
+      on_time_valid <= 1'b0;
       open_one <= 1'b0;
       open_two <= 1'b0;
       miss_one <= 1'b0;
@@ -237,6 +283,7 @@ module nhr_rsp_xbar_port_stage
       miss_returned <= 1'b0;
     end else begin
       pipe_rsp_valid <= output_valid_next;
+      on_time_valid <= pipe_rsp_ready ? on_time_valid_next[1] : on_time_valid_next[0];
       open_one <= open_one_next;
       open_two <= open_two_next;
       miss_one <= miss_one_next;

@@ -15,6 +15,9 @@ module nhr_rsp_xbar_slice_stage
   input  logic [STATUS_BITS-1:0]          rsp_status,
   input  logic [RESULT_BITS-1:0]          rsp_result,
 
+  input  logic [NUM_PORTS-1:0]            due_valid,
+  input  logic [NUM_PORTS*SEQ_BITS-1:0]   due_tag,
+
   output logic                            offer_valid,
   output logic [PORT_BITS-1:0]            offer_port,
   output logic                            offer_hit,
@@ -29,18 +32,22 @@ module nhr_rsp_xbar_slice_stage
 
   output logic [NUM_PORTS-1:0]            send_target,
   output logic                            send_hit,
+  output logic                            send_on_time,
   output logic [STATUS_BITS+SEQ_BITS+RESULT_BITS-1:0] send_entry
 );
 
   localparam int PAYLOAD_BITS = STATUS_BITS + SEQ_BITS + RESULT_BITS;
-  localparam int ENTRY_BITS = 1 + PORT_BITS + PAYLOAD_BITS;
+  localparam int ENTRY_BITS = 2 + PORT_BITS + PAYLOAD_BITS;
 
   logic                  transfer;
+  logic                  incoming_hit;
+  logic                  incoming_on_time;
   logic [ENTRY_BITS-1:0] incoming;
   logic [1:0]            wait_valid;
   logic [ENTRY_BITS-1:0] wait_head;
   logic [ENTRY_BITS-1:0] wait_second;
   logic [ENTRY_BITS-1:0] offer_entry;
+  logic                  offer_on_time;
   logic [NUM_SLICES-1:0] ahead_of_hit;
   logic [NUM_SLICES-1:0] ahead_of_miss;
   logic                  hit_fits_one;
@@ -82,14 +89,24 @@ module nhr_rsp_xbar_slice_stage
   // not from the slice's pins at the far end of the spine. The port stage's bypass of its empty queue
   // gives the cycle back.
   assign transfer = rsp_valid & rsp_ready;
-  assign incoming = {rsp_status == STATUS_HIT, rsp_port, rsp_status, rsp_tag, rsp_result};
+  assign incoming = {incoming_on_time, incoming_hit, rsp_port, rsp_status, rsp_tag, rsp_result};
   assign offer_entry = wait_head;
   assign offer_valid = wait_valid[0];
   assign offer_port = offer_entry[PAYLOAD_BITS +: PORT_BITS];
-  assign offer_hit = offer_entry[ENTRY_BITS-1];
+  assign offer_hit = offer_entry[ENTRY_BITS-2];
+  assign offer_on_time = offer_entry[ENTRY_BITS-1];
+
+  // Mark hits that arrive on time
+  // A hit is on time when its port accepted it exactly as many cycles ago as a hit takes to come here without
+  // waiting anywhere. Its port's due line then ends in its tag.
+  assign incoming_hit = (rsp_status == STATUS_HIT);
+  assign incoming_on_time = incoming_hit & due_valid[rsp_port]
+                            & (due_tag[rsp_port*SEQ_BITS +: SEQ_BITS] == rsp_tag);
 
   // Rank rival offers for the port
   // Hits go before every other status, and the rotating mask orders each group.
+  // The on-time mark does not rank. Holding back a delayed hit instead would stall its slice, which is the busy
+  // one, and so cost throughput.
   // Every slice stage ranks the same offers, which come from registers, so a port never receives more than it opened.
   always_comb begin
     ahead_of_hit = '0;
@@ -145,9 +162,9 @@ module nhr_rsp_xbar_slice_stage
 
   // Load the head from the second entry whenever one is held
   // A held second entry implies a held head, so this equals the select on kept_valid[0] whenever the head
-  // loads, without waiting for the ranking.
+  // loads, without waiting for the ranking. A response that waited in the second entry is no longer on time.
   always_ff @(posedge head_clk) begin
-    wait_head <= wait_valid[1] ? wait_second : incoming;
+    wait_head <= wait_valid[1] ? {1'b0, wait_second[ENTRY_BITS-2:0]} : incoming;
   end
 
   always_ff @(posedge second_clk) begin
@@ -164,6 +181,7 @@ module nhr_rsp_xbar_slice_stage
 
   always_ff @(posedge send_clk) begin
     send_hit <= offer_hit;
+    send_on_time <= offer_on_time;
     send_entry <= offer_entry[PAYLOAD_BITS-1:0];
   end
 

@@ -67,6 +67,8 @@ module nhr_top
   logic [NUM_PORTS*COLUMNS-1:0]       lane_ready;
   logic [NUM_PORTS-1:0]               accepted;
   logic [NUM_PORTS*4-1:0]             backlog;
+  logic [NUM_PORTS-1:0]               due_valid;
+  logic [NUM_PORTS*SEQ_BITS-1:0]      due_tag;
   logic [NUM_PORTS-1:0]               miss_returned;
 
   // slice lookups and responses
@@ -170,6 +172,8 @@ module nhr_top
       .pipe_req_tag(pipe_req_tag[p*SEQ_BITS +: SEQ_BITS]),
       .backlog(backlog[p*4 +: 4]),
       .accepted(accepted[p]),
+      .due_valid(due_valid[p]),
+      .due_tag(due_tag[p*SEQ_BITS +: SEQ_BITS]),
       .lane_valid(lane_valid[p]),
       .lane_key(lane_key[p*KEY_BITS +: KEY_BITS]),
       .lane_slice(lane_slice[p*3 +: 3]),
@@ -206,6 +210,8 @@ module nhr_top
     .rsp_port(rsp_port),
     .rsp_status(rsp_status),
     .rsp_result(rsp_result),
+    .due_valid(due_valid),
+    .due_tag(due_tag),
     .backlog(backlog),
     .miss_returned(miss_returned),
     .pipe_rsp_valid(pipe_rsp_valid),

@@ -64,7 +64,7 @@ run top_t12.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Peak throughput | 8 G/s (7.99 locked) | 8.00 G/s | top_bench8 |
-| Hit latency | 12 cycles at most | 10 cycles, also behind three and four clustered miss responses | top_bench8 |
+| Hit latency | 12 cycles at most | 10 cycles, also behind clustered miss responses and beside hits delayed at their own slice | top_bench9 |
 | Functional peak (3% misses) | 7.2 G/s (project goal) | 4.81 G/s at 4.06% misses, open | top_bench8 |
 | Hashed random traffic | 6.5 G/s (project goal) | 6.54 G/s | top_bench8 |
 | Coverage, lines and branches | 90% | top 98.1% and 97.1%, slice 99.7% and 99.3% | top_bench8 |
@@ -161,9 +161,10 @@ in the term that starts an invalidation load raises it only in a state that no c
 reaches, which a bounded proof of the fill controller alone showed in a scratch run that is not kept
 (runs/top_bench8.rst). In the slice, a stuck data memory enable and two stuck terms of the fill control's
 invalidation were traced through the RTL and found equivalent by reasoning, not by proof (runs/mut1.rst). One
-of them rests on the project's memory model keeping its output while disabled. Hits that waited at their home
-slice still add a cycle each to the hits behind them at a port, and three of them within ten cycles would take
-a later hit past 12 cycles, which no test provokes. The shift benches check every chain's pattern only where
+of them rests on the project's memory model keeping its output while disabled. A hit that met nothing at its
+home slice leaves its port ahead of delayed hits, but it can still wait at its column for a landing slot, when
+two delayed hits for its port rank ahead of it in one cycle or while delayed hits fill the port's queue. No
+test provokes that past 12 cycles. The shift benches check every chain's pattern only where
 the chains are stitched, in the netlists, and the slice's shift bench holds the slice's functional inputs
 still.
 The four-state simulation can miss an unknown that reaches an output only through an `if` whose condition is
