@@ -411,6 +411,7 @@ Records
 - top_bench8: a miss holder at each port and every owed output cycle repaid, kept, with the hit-latency test and the policies compared.
 - top_t11: both levels rebuilt with the ports' miss holders and the bumps 50 um apart, the slice signed off again, its shift power on random data, the top routed as a trial with its views and shift workload, and run top_t12 started on the mended RTL.
 - top_t12: the mended design's top routed, through its ECO and GDS, with its views, chain map, test-pin timing, flat timing and sign-off checks in groups.
+- top_bench9: on-time hits past the port's queue, with the bench's streams of hits delayed at their own slice and the throughput compared.
 
 Runs p1 to p3 used the RTL of run s1. Runs p4 to p6 each took the RTL as it stood when they started,
 which changed between them, with the flow unchanged but for labels and reports.

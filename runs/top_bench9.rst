@@ -39,12 +39,13 @@ slice's hit is bound to 12 cycles.
 The delayed slice's own hits now wait longer, up to 27 cycles, since they leave only in the cycles that the
 port repays. The three-fill-slice streams stay at 12 cycles on the old RTL, and stay in the bench.
 
-``signoff run signoff/nhr_top.toml --only lock,design,bench,coverage`` on this change:
+``signoff run signoff/nhr_top.toml --only lock,design,bench,coverage`` on the final bench:
 
 .. code-block:: text
 
-   PASS  bench        16 of 16 items passed, 133 s
-   PASS  coverage     3 of 3 items passed, 144 s
+   PASS  bench        16 of 16 items passed, 123 s
+   PASS  coverage     3 of 3 items passed, 132 s
+   lines 98.1%, branches 97.2%
    figures: bench_peak_gps=8 bench_hit_latency_cycles=10 bench_cycles=6188 bench_lookup_gps=4.808
             bench_miss_pct=4.06 bench_random_gps=6.535
 
@@ -77,6 +78,24 @@ write and a read would. A first version also ranked on-time hits ahead of delaye
 slots at the columns. Over the same 60 seeds that lowered hashed random traffic by 0.039 G/s on average
 (6.584 against 6.623 G/s, seed 1 at 6.525), because the delayed hits that then lose a slot are those of
 busy slices. The mark therefore does not rank.
+
+Mutants
+-------
+
+``signoff run signoff/nhr_top.toml --only mutants`` on the first bench of this change caught 29 of 30 and 19
+of 20. The control survivor held the queue's read open while an on-time hit passed it, in the variant for
+``pipe_rsp_ready`` low, at port 7. That read matters only when the output register is empty, ``pipe_rsp_ready``
+is low and an on-time hit lands beside a delayed one, and the delayed hit is then lost. ``miss_burst`` now
+also holds each port's ``pipe_rsp_ready`` low while port p and the next port send hits of one slice in the
+same cycle and port p a hit of another slice in the next, eight times a cycle apart, and waits for both of
+port p's responses. A scratch copy with that read held open at every port fails the check, and the same
+run on the final bench catches 29 of 30 and 20 of 20. The one survivor of all is run top_bench8's, the fill
+controller's ``invalidate_load`` in a state that no credit-limited command sequence reaches.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 685 s
+   note: survivor 3 (all): rtl/slice/nhr_fill_ctrl.sv:259: u_slice4.u_fill_ctrl.state[1] stuck at 0 in 'state == IDLE', ...
 
 Cost
 ----

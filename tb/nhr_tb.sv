@@ -2253,6 +2253,34 @@ module nhr_tb;
                                 fill[2], quiet_slice));
   endtask
 
+  // Port p and the next port send hits of one slice in the same cycle, and port
+  // p a hit of another slice in the next. When the slice takes port p's hit
+  // second, that hit arrives a cycle late, beside the on-time one. Port p holds
+  // pipe_rsp_ready low with its output register empty while both land, then
+  // releases it, and both responses must come. Eight trials start a cycle
+  // apart, so that the rotating priorities take each order.
+  task automatic landing_beside_on_time(input int port);
+    int other;
+    int shared_slice;
+    int next_slice;
+
+    other = (port + 1) % PORTS;
+    shared_slice = (port + 3) % SLICES;
+    next_slice = (port + 5) % SLICES;
+    $display("[%0d] delayed_hits: port %0d held while a delayed hit of slice %0d and an on-time hit of slice %0d land",
+             cycle, port, shared_slice, next_slice);
+    for (int trial = 0; trial < 8; trial++) begin
+      ready_mode[port] = READY_OFF;
+      wait_cycles(2 + trial);
+      send(port, hot[shared_slice][0]);
+      send(port, hot[next_slice][0]);
+      send(other, hot[shared_slice][1]);
+      wait_cycles(24);
+      ready_mode[port] = READY_ON;
+      wait_quiet("held landing beside an on-time hit", 200);
+    end
+  endtask
+
   // Hold the quiet slices' hits to 12 cycles beside hits delayed at their own slice
   task automatic delayed_hits();
     int quiet [$];
@@ -2272,6 +2300,11 @@ module nhr_tb;
     // three fill slices and one quiet slice in turn
     for (int p = 0; p < PORTS; p++) begin
       stream_among_fill_slices(p, '{p, (p + 1) % SLICES, (p + 2) % SLICES}, (p + 4) % SLICES);
+    end
+
+    // a delayed and an on-time hit landing while ready is low
+    for (int p = 0; p < PORTS; p++) begin
+      landing_beside_on_time(p);
     end
   endtask
 

@@ -63,12 +63,12 @@ run top_t12.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Peak throughput | 8 G/s (7.99 locked) | 8.00 G/s | top_bench8 |
+| Peak throughput | 8 G/s (7.99 locked) | 8.00 G/s | top_bench9 |
 | Hit latency | 12 cycles at most | 10 cycles, also behind clustered miss responses and beside hits delayed at their own slice | top_bench9 |
-| Functional peak (3% misses) | 7.2 G/s (project goal) | 4.81 G/s at 4.06% misses, open | top_bench8 |
-| Hashed random traffic | 6.5 G/s (project goal) | 6.54 G/s | top_bench8 |
-| Coverage, lines and branches | 90% | top 98.1% and 97.1%, slice 99.7% and 99.3% | top_bench8 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 20, slice 28 and 19 | top_bench8 |
+| Functional peak (3% misses) | 7.2 G/s (project goal) | 4.81 G/s at 4.06% misses, open | top_bench9 |
+| Hashed random traffic | 6.5 G/s (project goal) | 6.54 G/s | top_bench9 |
+| Coverage, lines and branches | 90% | top 98.1% and 97.2% (top_bench9), slice 99.7% and 99.3% (top_bench8) | top_bench9 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 20 (top_bench9), slice 28 and 19 (top_bench8) | top_bench9 |
 | Slice cells | about 24,000 | 23,058 after synthesis | r6 |
 | Top cells | about 18,000 (36,000 ceiling) | 103,316 after synthesis, open | top_t12 |
 | Slice utilization over the L | 53% | 56.4% routed, open | r6 |
