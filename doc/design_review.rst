@@ -81,7 +81,8 @@ Bench runs are named by their plusarg name.
        port (row S5).
      - ``workload`` run (no lost tags), ``backpressure`` run, ``miss_burst`` run (hits of a full-rate
        stream while three and four lookups of one uncached head land as miss responses, and the quiet
-       slices' hits of 41 streams in which fills delay other slices' hits)
+       slices' hits of 41 streams in which fills delay other slices' hits, and a delayed and an on-time
+       hit landing together while ``pipe_rsp_ready`` is low)
    * - R7
      - ``rst_n`` rises, the top leaves reset at cycle 2 and the slices at cycle 5. An update in the
        first cycle goes to slices still in reset and its done never comes, credits leak, and early
