@@ -23,8 +23,10 @@ and the routed slice of run r6, as run top_t8 rebuilt it, in [doc/images/nhr_sli
 
 ## Status
 
-The slice is signed off and the top is not. The RTL was frozen at commit c8abc02 and changed once since, at
-commits d8c0375, 6880bdb and d749038, for a failing hit-latency test ([runs/freeze.rst](runs/freeze.rst)).
+The slice is signed off and the top is not. The RTL was frozen at commit c8abc02 and changed twice since,
+at commits d8c0375, 6880bdb and d749038 for hits behind miss responses ([runs/freeze.rst](runs/freeze.rst)),
+and at commit 03a26c4 for hits behind hits that were delayed at their own slice
+([runs/top_bench9.rst](runs/top_bench9.rst)).
 
 The slice of run r6 is signed off. It has been through scan, clock tree, routing, a timing ECO and GDS
 ([runs/r6.rst](runs/r6.rst)). Run top_t11 rebuilt it on a new machine to the figure, and its full sign-off
@@ -39,7 +41,18 @@ took 13 and 14 cycles before and take 10 now, and the functional peak stays near
 about 18,500 cells. The power-grid stage sets the bumps on a square 50 um grid, the two rails in a
 checkerboard, so that no two stand closer than 50 um.
 
-Run top_t12 laid out this design through detailed routing, its timing ECO, fill, extraction and GDS
+A hit that met nothing on its way now leaves its port ahead of the hits that were delayed, so the cycles
+that a port owes delay only responses that were already late ([runs/top_bench9.rst](runs/top_bench9.rst)).
+In 33 of 41 streams of the bench in which fills delay one slice's hits, the quiet slices' hits took 13 or
+14 cycles before and take 10 now, and the peak, functional peak and hashed random figures are unchanged.
+The due lines and on-time registers add 7,044 cells after synthesis.
+
+Run top_t13 lays out this design ([runs/top_t13.rst](runs/top_t13.rst)). Detailed routing ended with no marker, and the ECO's repairs
+were placed. On the ECO's database, sign-off's lock, structure, equiv, rtl, crossings, placement and macros
+checks pass, and size is open at 102,490 cells. The ECO's routing had not ended at landing, so this run has no
+final database, timing, power or GDS figure yet.
+
+Run top_t12 laid out the design before commit 03a26c4 through detailed routing, its timing ECO, fill, extraction and GDS
 ([runs/top_t12.rst](runs/top_t12.rst)). Detailed routing and the ECO's routing ended with no marker. The
 top's LEF, Liberty views and chain map were built from its final database, and `scan_en` and `test_mode`
 need clk low for 511.2 ps after a change at the top. Sign-off's checks ran in groups, since a full run takes
@@ -52,6 +65,9 @@ slices' own nodes against 1.8%, with 105 bumps where the earlier design had 189.
 constrained, exceptions and drc had not ended at landing. Bench, coverage and mutants pass on this RTL in CI.
 Grid, routing, antenna, levels, goals, faults and record were not run on this database, and no full run was
 made, so the top has no verdict.
+
+The top's layout rows of the table below are run top_t12's, on the RTL before commit 03a26c4, where
+they do not name run top_t13.
 
 These are open beyond the table. The top's grid crosses the slices' keep-outs on M7 to M9, and its
 abstract bars them. The test modes' hold repair at the tree stage and in the ECO does not judge func mode's
@@ -70,7 +86,7 @@ run top_t12.
 | Coverage, lines and branches | 90% | top 98.1% and 97.2% (top_bench9), slice 99.7% and 99.3% (top_bench8) | top_bench9 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 20 (top_bench9), slice 28 and 19 (top_bench8) | top_bench9 |
 | Slice cells | about 24,000 | 23,058 after synthesis | r6 |
-| Top cells | about 18,000 (36,000 ceiling) | 103,316 after synthesis, open | top_t12 |
+| Top cells | about 18,000 (36,000 ceiling) | 110,360 after synthesis, open | top_t13 |
 | Slice utilization over the L | 53% | 56.4% routed, open | r6 |
 | Slice setup and hold, every mode, SS and FF, sign-off | no negative slack | +26.2 ps setup, +10.0 ps hold | r6 |
 | Slice slew, sign-off | 0.32 ns | 0.3151 ns worst | r6 |
