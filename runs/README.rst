@@ -367,6 +367,15 @@ detailed routing. Their DRC count is the router's own markers, and their cell ar
      - 0 markers; LVS passes
      - not kept
      - 103,316 after synthesis
+   * - top_t13
+     - the on-time RTL from synthesis, routed with 0 markers, the ECO's repairs placed, its routing stopped once on DRT-1231 and not ended
+     - -170.9 (ECO's estimate)
+     - -1,111
+     - -24.4 (FF)
+     - 0
+     - 0 markers after detailed routing
+     - not kept
+     - 110,360 after synthesis
 
 Records
 -------
@@ -412,6 +421,7 @@ Records
 - top_t11: both levels rebuilt with the ports' miss holders and the bumps 50 um apart, the slice signed off again, its shift power on random data, the top routed as a trial with its views and shift workload, and run top_t12 started on the mended RTL.
 - top_t12: the mended design's top routed, through its ECO and GDS, with its views, chain map, test-pin timing, flat timing and sign-off checks in groups.
 - top_bench9: on-time hits past the port's queue, with the bench's streams of hits delayed at their own slice and the throughput compared.
+- top_t13: the top on the on-time RTL, routed with 0 markers and through the ECO's repairs, with sign-off's netlist checks on the ECO's database.
 
 Runs p1 to p3 used the RTL of run s1. Runs p4 to p6 each took the RTL as it stood when they started,
 which changed between them, with the flow unchanged but for labels and reports.

@@ -57,3 +57,22 @@ the final stage only fills. Sign-off's netlist and placement checks ran on it wh
    PASS  lock, placement, structure, equiv, crossings, rtl, macros
    OPEN  size         1 of 2 items passed
          fail cells: 1.0249e+05 cells (at most 54000), buffers and ties aside; 36000 planned
+
+``signoff run ... -D top_database=build/nhr_top_t13/5_1_test.odb --only gatesim -j 2``, on the same netlist:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1161 s
+
+Not ended
+---------
+
+The ECO's routing stopped after 2,887 s on ``DRT-1231`` at two pins without an access point, the scan input
+of ``u_rsp_xbar.g_port[2].u_stage.u_hit_queue.entry[225]`` and the scan enable of
+``g_port[7].u_port_in.due_line_tag[73]``, as run top_t12's first try did at a pin that the ECO had not
+touched. The flow's second try, which destroys those nets' wires, started at the end of the session, and
+run top_t12's took 2,640 s. It had not ended at landing, so this run has no final database, no GDS, no
+extracted timing and no views, and sign-off's timing, power, IR drop, grid, routing, antenna, DRC and LVS
+checks were not run on it. The picture in the README stays run top_t12's. The flow repeats the run from
+committed files with ``make gds-top bumps-top TOP=build/nhr_top_t13 TOP_CORES=12``, and restarts at the
+ECO's routing from ``5_1_test.odb``.

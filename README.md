@@ -48,9 +48,11 @@ In 33 of 41 streams of the bench in which fills delay one slice's hits, the quie
 The due lines and on-time registers add 7,044 cells after synthesis.
 
 Run top_t13 lays out this design ([runs/top_t13.rst](runs/top_t13.rst)). Detailed routing ended with no marker, and the ECO's repairs
-were placed. On the ECO's database, sign-off's lock, structure, equiv, rtl, crossings, placement and macros
-checks pass, and size is open at 102,490 cells. The ECO's routing had not ended at landing, so this run has no
-final database, timing, power or GDS figure yet.
+were placed, with -170.9 ps of setup at SS and -24.4 ps of hold at FF in func mode by the flow's own
+estimate. On the ECO's database, which holds the final netlist, sign-off's lock, structure, equiv, rtl,
+crossings, placement, macros and gatesim checks pass, and size is open at 102,490 cells. The ECO's routing
+stopped once on two pins without an access point, and its second try had not ended at landing, so this run
+has no final database, GDS, extracted timing, power or IR drop figure, and no full sign-off.
 
 Run top_t12 laid out the design before commit 03a26c4 through detailed routing, its timing ECO, fill, extraction and GDS
 ([runs/top_t12.rst](runs/top_t12.rst)). Detailed routing and the ECO's routing ended with no marker. The
