@@ -608,7 +608,7 @@ pin fewer than two tracks on its layer. The pin script spreads the south pins ac
 order, so ``clk`` lies about 3.6 um west of the die's centre line, where the plan had it on that line.
 
 The top's floorplan check passes on the power grid's database of run top_t11, built on the slice's views
-of run r6. Run top_t12 placed the same floorplan with a spine of 113.35 um and a die 362.61 um high. The figures below come from it.
+of run r6. Run top_t12 placed the same floorplan with a spine of 113.35 um and a die 362.61 um high, and the figures below come from it. Run top_t13, on the RTL with the due lines and on-time registers, sizes the spine at 121.18 um and the die at 370.44 um high, with 120 bumps.
 
 .. list-table::
    :header-rows: 1
@@ -859,7 +859,7 @@ Summary
 ~~~~~~~
 
 Results are from the bench's runs and from the flow runs named. The layout figures come from the slice of
-run r6 and the top of run top_t12.
+run r6 and the top of run top_t12, on the RTL before the on-time change, except the top's cell count.
 
 .. list-table::
    :header-rows: 1
@@ -895,7 +895,7 @@ run r6 and the top of run top_t12.
    * - Top cells
      - 18,000, ceiling 36,000
      - Estimate of the plan
-     - 103,316 after synthesis, run top_t12, open
+     - 110,360 after synthesis, run top_t13, open
    * - Slice utilization
      - 53%
      - Box derived from the synthesized cells, see Sizes
