@@ -76,12 +76,12 @@ Bench runs are named by their plusarg name.
        response takes the second slot. Hits land in an 8-entry queue and miss responses in a 6-entry
        holder, which sends only in cycles with no hit to send. ``pipe_req_ready`` drops for one cycle for
        each response that waits at the port, which frees an output cycle 10 cycles later. A hit that
-       arrives on time passes the queue, so these cycles delay only responses that were already
-       delayed. The plan's miss-response holder a lane was replaced by the second slot and the holder a
+       arrives on time lands in an on-time slot of its own and passes the queue, so these cycles delay
+       only responses that were already delayed. The plan's miss-response holder a lane was replaced by the second slot and the holder a
        port (row S5).
      - ``workload`` run (no lost tags), ``backpressure`` run, ``miss_burst`` run (hits of a full-rate
        stream while three and four lookups of one uncached head land as miss responses, and the quiet
-       slices' hits of 41 streams in which fills delay other slices' hits, and a delayed and an on-time
+       slices' hits of 363 streams in which fills delay other slices' hits, and a delayed and an on-time
        hit landing together while ``pipe_rsp_ready`` is low)
    * - R7
      - ``rst_n`` rises, the top leaves reset at cycle 2 and the slices at cycle 5. An update in the

@@ -434,7 +434,7 @@ reset. Where it says that the order or the outcome is free, either one is correc
        and never gets the old fill's result. After a walk error, the next lookup of the key starts a
        new walk.
    * - A hit and a miss response for one port
-     - A port lands up to two responses a cycle. Among the responses offered to it in one cycle, hits
+     - A port lands up to two ranked responses a cycle. Among the responses offered to it in one cycle, hits
        rank ahead of miss responses, so a miss response takes a landing slot that no hit needs and
        never displaces a hit. At the port, delayed hits leave in the order they landed, and the order
        of two that land in one cycle is free. Miss responses wait in a six-entry holder and leave in
@@ -444,12 +444,11 @@ reset. Where it says that the order or the outcome is free, either one is correc
        waited 16 cycles goes ahead of hits for one cycle, and the hit that gives way leaves one cycle
        later. Every miss response leaves even under a steady stream of hits.
    * - An on-time hit and delayed hits for one port
-     - A hit that arrives on time goes to the output register ahead of every hit in the port's queue,
-       and delayed hits leave in cycles with no on-time hit to send. A hit arrives on time when its
-       column receives it exactly as many cycles after acceptance as a hit that waited nowhere. The
-       landing slots rank on-time and delayed hits alike, so an on-time hit waits at its column when
-       two delayed hits for its port rank ahead of it in one cycle, or while delayed hits fill the
-       port's queue.
+     - A hit arrives on time when its column receives it exactly as many cycles after acceptance as a
+       hit that waited nowhere. It lands in its port's on-time slot, beside the two ranked slots, and
+       goes to the output register ahead of every hit in the port's queue. Delayed hits leave in cycles
+       with no on-time hit to send. A port takes one on-time hit a cycle. If the requester repeats a
+       tag, two hits for one port can arrive on time together, and both then rank as delayed hits.
    * - Updates and ``FLUSH`` writes
      - The distributor takes one at a time in the order they arrive, and the order of two that arrive
        in one cycle is free. Each takes effect as if alone. A lookup accepted after a ``FLUSH`` write

@@ -74,8 +74,9 @@ Units
    * - top
      - ``nhr_rsp_xbar``
      - A response register and a two-entry wait buffer a slice at its column, and at each port up to
-       two landings a cycle, on-time hits past the queue, other hits into an 8-entry queue ahead of
-       the output register and miss responses into a 6-entry holder beside it
+       two ranked landings and one on-time landing a cycle, on-time hits into a 2-entry queue ahead of
+       the rest, other hits into an 8-entry queue ahead of the output register and miss responses into
+       a 6-entry holder beside it
    * - top
      - ``nhr_walk_engine``
      - ``WALK_CONTEXTS`` walk contexts, credit counter, table requests and responses, fill and error
@@ -223,10 +224,10 @@ for ever.
 
 At its column the response crossbar registers each slice's response in a two-entry buffer, and offers
 the older entry to its port in the next cycle, so the ranking starts from registers. From the column a
-winning response goes straight to its port. Each port lands up to two responses a cycle. Hits land in an
-8-entry queue ahead of the output register, and miss responses in a 6-entry holder beside it. A hit
-that lands at an empty queue goes on to the output register in the same cycle, which gives back the
-cycle spent at the column. Among the responses offered to one port in a cycle, hits rank ahead of miss
+winning response goes straight to its port. Each port lands up to two ranked responses a cycle, and an
+on-time hit beside them (see below). Hits land in an 8-entry queue ahead of the output register, and
+miss responses in a 6-entry holder beside it. A hit that lands at an empty queue goes on to the output
+register in the same cycle, which gives back the cycle spent at the column. Among the responses offered to one port in a cycle, hits rank ahead of miss
 responses, and a rotating priority orders each group. A miss response therefore takes the second
 landing slot without displacing a hit. The output register takes a miss response only in a cycle with
 no hit to send, so a miss response never delays a hit. A port opens only the slots that its queue,
@@ -236,19 +237,24 @@ loss, and every ready is registered.
 A hit that met nothing on its way arrives on time, and leaves ahead of the hits that were delayed. Each
 ``nhr_port_in`` keeps a due line of seven registers, through which the tag of each accepted request
 moves one register a cycle. A hit that reaches its column in the cycle in which its port's due line
-ends in its tag is marked on time. At the port an on-time hit goes straight to the output register,
-past any hits in the queue, and is not written to the queue. If ``pipe_rsp_ready`` holds the output
-register, it waits in a one-entry on-time register, which goes first once the output register is free.
-Whether a hit overtakes depends only on registers, so the late ``pipe_rsp_ready`` selects no queue
-write. The mark plays no part in the ranking at the column. Ranking on-time hits first would hold back
-the delayed hits of busy slices, and stall those slices.
+ends in its tag, and goes straight to the head of the column's buffer, is marked on time for the first
+cycle of its offer. Since a port accepts one request a cycle, it has at most one marked offer a cycle.
+
+Each port opens an on-time slot beside its two ranked slots, and a marked offer takes it unless another
+marked offer for the same port competes, which only a repeated tag can cause. Both then rank as delayed
+hits. An on-time hit therefore needs no ranked slot, and delayed hits can neither take its place nor
+hold it at its column. At the port it lands in a 2-entry on-time queue, which goes to the output
+register ahead of the hit queue and which a hit passes straight through when it is empty. An on-time hit
+waits there only while ``pipe_rsp_ready`` holds the output register. The on-time slot opens while the
+on-time queue and the output register can take every on-time hit that may still land, just as the
+ranked slots open for the hit queue.
 
 Each response that waits at a port, a miss response in the holder, a delayed hit in the queue or a hit
-held in the on-time register, is an output cycle owed. That port's ``nhr_port_in`` drops
+in the on-time queue, is an output cycle owed. That port's ``nhr_port_in`` drops
 ``pipe_req_ready`` for one cycle for each, counting the drops of the last eleven cycles, whose free
 output cycles are still on their way. Each drop leaves a free output cycle 10 cycles later, in which
-the queue and the holder drain. Since on-time hits pass the queue, the cycles owed delay only responses
-that were already delayed.
+the queues and the holder drain. Since on-time hits pass the hit queue, the cycles owed delay only
+responses that were already delayed.
 
 This departs from the plan, which merged each port's responses onto one lane, one landing a cycle,
 with a one-entry miss-response holder a lane and the 16-cycle ageing at each lane merge. With one
@@ -608,7 +614,7 @@ pin fewer than two tracks on its layer. The pin script spreads the south pins ac
 order, so ``clk`` lies about 3.6 um west of the die's centre line, where the plan had it on that line.
 
 The top's floorplan check passes on the power grid's database of run top_t11, built on the slice's views
-of run r6. Run top_t12 placed the same floorplan with a spine of 113.35 um and a die 362.61 um high, and the figures below come from it. Run top_t13, on the RTL with the due lines and on-time registers, sizes the spine at 121.18 um and the die at 370.44 um high, with 120 bumps.
+of run r6. Run top_t12 placed the same floorplan with a spine of 113.35 um and a die 362.61 um high, and the figures below come from it. Run top_t14, on the present RTL with its due lines and on-time queues, sizes the spine at 127.66 um and the die at 376.92 um high, with 120 bumps.
 
 .. list-table::
    :header-rows: 1
@@ -859,7 +865,7 @@ Summary
 ~~~~~~~
 
 Results are from the bench's runs and from the flow runs named. The layout figures come from the slice of
-run r6 and the top of run top_t12, on the RTL before the on-time change, except the top's cell count.
+run r6 and the top of run top_t12, on the RTL before the on-time hits, except the top's cell count.
 
 .. list-table::
    :header-rows: 1
@@ -895,7 +901,7 @@ run r6 and the top of run top_t12, on the RTL before the on-time change, except 
    * - Top cells
      - 18,000, ceiling 36,000
      - Estimate of the plan
-     - 110,360 after synthesis, run top_t13, open
+     - 116,828 after synthesis, run top_t14, open
    * - Slice utilization
      - 53%
      - Box derived from the synthesized cells, see Sizes

@@ -2117,9 +2117,10 @@ module nhr_tb;
   // Send one port's stream of lookups, one a cycle, and wait for every response
   // Hits of the quiet slices are bound to 12 cycles. The fill slices' hits may
   // wait at their own slice behind its fills, so only their largest latency is
-  // shown.
+  // shown. With show_start set, the line also gives the cycle that took the
+  // first request, from which the stream's acceptance edges count.
   task automatic send_quiet_stream(input int port, ref logic [31:0] stream [$], input int quiet [$],
-                                   input string what);
+                                   input string what, input bit show_start = 1'b0);
     int taken;
     longint first_taken;
     longint last_taken;
@@ -2162,8 +2163,13 @@ module nhr_tb;
         fill_worst = board.slice_max_hit_latency[s];
       end
     end
-    $display("[%0d] delayed_hits: %s, %0d requests taken over %0d cycles, quiet slices' hits took %0d cycles at most, the others %0d",
-             cycle, what, stream.size(), last_taken - first_taken + 1, quiet_worst, fill_worst);
+    if (show_start) begin
+      $display("[%0d] delayed_hits: %s, %0d requests taken from cycle %0d over %0d cycles, quiet slices' hits took %0d cycles at most, the others %0d",
+               cycle, what, stream.size(), first_taken, last_taken - first_taken + 1, quiet_worst, fill_worst);
+    end else begin
+      $display("[%0d] delayed_hits: %s, %0d requests taken over %0d cycles, quiet slices' hits took %0d cycles at most, the others %0d",
+               cycle, what, stream.size(), last_taken - first_taken + 1, quiet_worst, fill_worst);
+    end
     board.latency_bound.delete();
     expect_hit('0, 1'b0);
   endtask
@@ -2253,6 +2259,155 @@ module nhr_tb;
                                 fill[2], quiet_slice));
   endtask
 
+  // Make an uncached head of one adjacency element, in the least used set of its
+  // slice that holds no hot head. Its fill then finds a free way or evicts a
+  // head that no check needs cached, even once every set holds a head.
+  function automatic logic [31:0] uncached_head(input int slice);
+    bit hot_set [256];
+    int best;
+
+    foreach (hot[slice][i]) begin
+      hot_set[set_of(hot[slice][i])] = 1'b1;
+    end
+    best = -1;
+    for (int set = 0; set < 256; set++) begin
+      if (!hot_set[set] && (best < 0 || chains.set_use[slice][set] < chains.set_use[slice][best])) begin
+        best = set;
+      end
+    end
+    chains.set_use[slice][best]++;
+    return chains.placed_head(slice, best, $urandom_range(511, 0));
+  endfunction
+
+  // One port sends a stream of lookups, one whenever pipe_req_ready allows, to
+  // the slices of a pattern in turn. Every slice of the pattern but the quiet
+  // slice is late. From request first_uncached on, the late slices take turns
+  // to carry uncached heads of one adjacency element in place of the pattern,
+  // fills_each of them for each late slice. Their fills then delay the late
+  // slices' hits. The quiet slice meets no fill, miss response or other port's
+  // request, so its hits take 12 cycles at most. Every other request carries a
+  // cached head.
+  //
+  // The stream starts gap cycles after a cycle count divisible by eight. The
+  // response crossbar's slice priority turns once in eight cycles, so a stream
+  // meets the same priority phase whatever ran before it.
+  task automatic stream_among_late_slices(input int port, input int pattern [$], input int quiet_slice,
+                                          input int fills_each, input int first_uncached, input int gap,
+                                          input int requests);
+    logic [31:0] stream [$];
+    logic [31:0] head;
+    int late [$];
+    int known [$];
+    int taken [SLICES];
+    int quiet [$];
+    int slice;
+    int uncached_end;
+    string names;
+
+    // List the late slices in pattern order
+    names = "";
+    foreach (pattern[i]) begin
+      names = {names, i == 0 ? "" : ", ", $sformatf("%0d", pattern[i])};
+      known = late.find_index(x) with (x == pattern[i]);
+      if (pattern[i] != quiet_slice && known.size() == 0) begin
+        late.push_back(pattern[i]);
+      end
+    end
+    quiet.push_back(quiet_slice);
+    for (int s = 0; s < SLICES; s++) begin
+      taken[s] = 0;
+    end
+
+    // Build the stream
+    uncached_end = first_uncached + fills_each * late.size();
+    for (int i = 0; i < requests; i++) begin
+      if (i >= first_uncached && i < uncached_end) begin
+        head = uncached_head(late[(i - first_uncached) % late.size()]);
+      end else begin
+        slice = pattern[i % pattern.size()];
+        head = hot[slice][taken[slice] % hot[slice].size()];
+        expect_hit(head, 1'b1);
+        if (slice == quiet_slice) begin
+          board.latency_bound[head] = 12;
+        end
+        taken[slice]++;
+      end
+      stream.push_back(head);
+    end
+
+    // Align the start to the slice priority
+    while (cycle % SLICES != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(gap);
+
+    send_quiet_stream(port, stream, quiet,
+                      $sformatf("port %0d, slices %s in turn, requests %0d to %0d uncached, quiet slice %0d, gap %0d",
+                                port, names, first_uncached, uncached_end - 1, quiet_slice, gap),
+                      1'b1);
+  endtask
+
+  // Sweep the late-slice streams over ports, slices, patterns and phases.
+  // Stream i uses port i mod 8 and a quiet slice Q that moves on with i. Its
+  // late slices A and B sit one to three below Q, where the rotating priority
+  // ranks both ahead of Q in five or six phases of eight. Half the streams use
+  // the pattern A, B, Q and three in eight A, B, Q, Q. One in eight adds C,
+  // four below Q, as A, B, C, Q. Two late slices take ten uncached heads each
+  // and three take eight, so that their fills fall into step and their delayed
+  // hits meet Q's hits again and again. At most ten misses then wait at a
+  // slice, fewer than its miss queue takes before lkp_ready drops. The gap and
+  // the first uncached request step through 0 to 7 and 8 to 15.
+  task automatic sweep_late_slices(input int count);
+    int port;
+    int step;
+    int first_uncached;
+    int quiet_slice;
+    int a;
+    int b;
+    int c;
+
+    for (int i = 0; i < count; i++) begin
+      port = i % PORTS;
+      step = i / PORTS;
+      first_uncached = 8 + (5 * i + step) % 8;
+
+      // Place the late slices below the quiet slice
+      quiet_slice = (3 * i + step) % SLICES;
+      case (step % 4)
+        0: begin
+          a = (quiet_slice + 6) % SLICES;
+          b = (quiet_slice + 7) % SLICES;
+        end
+        1: begin
+          a = (quiet_slice + 7) % SLICES;
+          b = (quiet_slice + 6) % SLICES;
+        end
+        2: begin
+          a = (quiet_slice + 5) % SLICES;
+          b = (quiet_slice + 7) % SLICES;
+        end
+        default: begin
+          a = (quiet_slice + 7) % SLICES;
+          b = (quiet_slice + 5) % SLICES;
+        end
+      endcase
+      c = (quiet_slice + 4) % SLICES;
+
+      case ((i + step) % 8)
+        0, 1, 2, 3: begin
+          stream_among_late_slices(port, '{a, b, quiet_slice}, quiet_slice, 10, first_uncached, step % 8, 200);
+        end
+        4, 5, 6: begin
+          stream_among_late_slices(port, '{a, b, quiet_slice, quiet_slice}, quiet_slice, 10, first_uncached,
+                                   step % 8, 200);
+        end
+        default: begin
+          stream_among_late_slices(port, '{a, b, c, quiet_slice}, quiet_slice, 8, first_uncached, step % 8, 200);
+        end
+      endcase
+    end
+  endtask
+
   // Port p and the next port send hits of one slice in the same cycle, and port
   // p a hit of another slice in the next. When the slice takes port p's hit
   // second, that hit arrives a cycle late, beside the on-time one. Port p holds
@@ -2306,6 +2461,13 @@ module nhr_tb;
     for (int p = 0; p < PORTS; p++) begin
       landing_beside_on_time(p);
     end
+
+    // the two late-slice streams traced on ports 2 and 5
+    stream_among_late_slices(2, '{0, 1, 4, 4}, 4, 2, 15, 0, 240);
+    stream_among_late_slices(5, '{1, 7, 2}, 2, 3, 11, 0, 240);
+
+    // late slices and a quiet slice over every port and phase
+    sweep_late_slices(320);
   endtask
 
   task automatic test_backpressure();
@@ -2778,7 +2940,7 @@ module nhr_tb;
     real period;
     string name;
     limit = 60000;
-    if ($value$plusargs("test=%s", name) && (name == "update_race" || name == "flush")) begin
+    if ($value$plusargs("test=%s", name) && (name == "update_race" || name == "flush" || name == "miss_burst")) begin
       limit = 200000;
     end
     period = 1.0;

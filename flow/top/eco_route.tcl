@@ -69,6 +69,75 @@ if {$stopped >= 4} {
     puts "eco route: every signal net to route after $stopped stopping pins"
 }
 
+# Take up kept wires that meet their own pins on a gcell edge
+# The router cuts kept wires at its workers' edges, which lie on gcell edges. A later worker with an edge on
+# that line takes the pin in by the cut end, and stops with DRT-1231 when none of the pin's access points lies
+# inside it, as both stopping pins of run top_t13 did.
+set grid [$block getGCellGrid]
+foreach x [lrange [$grid getGridX] 1 end] {
+    set edge_x($x) 1
+}
+foreach y [lrange [$grid getGridY] 1 end] {
+    set edge_y($y) 1
+}
+set path_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+set decoder [odb::dbWireDecoder]
+set edge_pins 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+
+    # List the wire's cut ends and vias on a gcell edge
+    set ends {}
+    $decoder begin $wire
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$code in $path_codes} {
+            set layer [$decoder getLayer]
+        } elseif {$code == $odb::dbWireDecoder_POINT} {
+            lassign [$decoder getPoint] x y
+        } elseif {$code == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint_ext] x y extension
+            if {$extension == 0 && ([info exists edge_x($x)] || [info exists edge_y($y)])} {
+                lappend ends [list $x $y [$layer getName]]
+            }
+        } elseif {$code == $odb::dbWireDecoder_TECH_VIA || $code == $odb::dbWireDecoder_VIA} {
+            if {$code == $odb::dbWireDecoder_TECH_VIA} {
+                set via [$decoder getTechVia]
+            } else {
+                set via [$decoder getVia]
+            }
+            set bottom [$via getBottomLayer]
+            set top [$via getTopLayer]
+            if {[info exists edge_x($x)] || [info exists edge_y($y)]} {
+                lappend ends [list $x $y [$bottom getName]] [list $x $y [$top getName]]
+            }
+            set layer [expr {[$layer getName] eq [$bottom getName] ? $top : $bottom}]
+        }
+    }
+    if {$ends eq {}} continue
+
+    # Match those ends with the net's pin shapes
+    foreach iterm [$net getITerms] {
+        set met 0
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry shape_layer box
+            foreach end $ends {
+                lassign $end x y layer_name
+                if {$layer_name eq [$shape_layer getName] && $x >= [$box xMin] && $x <= [$box xMax]
+                    && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    set met 1
+                }
+            }
+        }
+        if {$met} {
+            puts "eco route: kept wire meets [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on a gcell edge"
+            dict set nets [$net getName] $net
+            incr edge_pins
+        }
+    }
+}
+
 # Take up those nets' wires
 set taken 0
 dict for {name net} $nets {
@@ -78,7 +147,8 @@ dict for {name net} $nets {
         incr taken
     }
 }
-puts "eco route: wires of $taken nets taken up, [dict size $nets] nets to route, $stopped stopping pins"
+puts "eco route: wires of $taken nets taken up, [dict size $nets] nets to route, $stopped stopping pins,"
+puts "eco route: $edge_pins pins met on a gcell edge"
 
 # Route in detail
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1

@@ -32,11 +32,13 @@ module nhr_rsp_xbar
   logic [NUM_SLICES-1:0]            offer_valid;
   logic [NUM_SLICES*PORT_BITS-1:0]  offer_port;
   logic [NUM_SLICES-1:0]            offer_hit;
+  logic [NUM_SLICES-1:0]            offer_on_time;
   logic [NUM_SLICES-1:0][NUM_PORTS-1:0] send_target;
   logic [NUM_PORTS-1:0][NUM_SLICES-1:0] port_arrival;
   logic [NUM_SLICES-1:0]            send_hit;
   logic [NUM_SLICES-1:0]            send_on_time;
   logic [NUM_SLICES*ENTRY_BITS-1:0] send_entry;
+  logic [NUM_PORTS-1:0]             open_on_time;
   logic [NUM_PORTS-1:0]             open_one;
   logic [NUM_PORTS-1:0]             open_two;
   logic [NUM_PORTS-1:0]             miss_one;
@@ -72,10 +74,13 @@ module nhr_rsp_xbar
       .offer_valid(offer_valid[s]),
       .offer_port(offer_port[s*PORT_BITS +: PORT_BITS]),
       .offer_hit(offer_hit[s]),
+      .offer_on_time(offer_on_time[s]),
       .candidate_valid(offer_valid),
       .candidate_port(offer_port),
       .candidate_hit(offer_hit),
+      .candidate_on_time(offer_on_time),
       .priority_mask(priority_mask),
+      .open_on_time(open_on_time),
       .open_one(open_one),
       .open_two(open_two),
       .miss_one(miss_one),
@@ -101,6 +106,7 @@ module nhr_rsp_xbar
       .send_hit(send_hit),
       .send_on_time(send_on_time),
       .send_entry(send_entry),
+      .open_on_time(open_on_time[p]),
       .open_one(open_one[p]),
       .open_two(open_two[p]),
       .miss_one(miss_one[p]),

@@ -10,6 +10,7 @@ module nhr_rsp_xbar_port_stage
   input  logic [NUM_SLICES-1:0]                 send_hit,
   input  logic [NUM_SLICES-1:0]                 send_on_time,
   input  logic [NUM_SLICES*(STATUS_BITS+SEQ_BITS+RESULT_BITS)-1:0] send_entry,
+  output logic                                  open_on_time,
   output logic                                  open_one,
   output logic                                  open_two,
   output logic                                  miss_one,
@@ -28,9 +29,14 @@ module nhr_rsp_xbar_port_stage
   localparam int ENTRY_BITS = STATUS_BITS + SEQ_BITS + RESULT_BITS;
   localparam int HIT_DEPTH = 8;
   localparam int MISS_DEPTH = 6;
+  localparam int ON_TIME_DEPTH = 2;
   localparam int COUNT_BITS = 4;
+  localparam int ON_TIME_COUNT_BITS = 2;
   localparam int CAPACITY = HIT_DEPTH + 1;
+  localparam int ON_TIME_CAPACITY = ON_TIME_DEPTH + 1;
 
+  logic [NUM_SLICES-1:0]            ranked_arrival;
+  logic [NUM_SLICES-1:0]            on_time_arrival;
   logic [NUM_SLICES-1:0]            first_arrival;
   logic [NUM_SLICES-1:0]            last_arrival;
   logic                             land_first;
@@ -39,19 +45,15 @@ module nhr_rsp_xbar_port_stage
   logic [ENTRY_BITS-1:0]            last_entry;
   logic                             first_hit;
   logic                             last_hit;
-  logic                             first_on_time;
-  logic                             last_on_time;
-  logic                             overtake;
-  logic                             overtake_first;
-  logic [ENTRY_BITS-1:0]            overtake_entry;
-  logic                             queue_first;
-  logic                             queue_last;
-  logic                             on_time_valid;
-  logic                             on_time_clk;
-  logic [ENTRY_BITS-1:0]            on_time_entry;
   logic [1:0]                       output_free;
-  logic [1:0]                       on_time_sent;
-  logic [1:0]                       on_time_valid_next;
+
+  logic                             on_time_land;
+  logic [ENTRY_BITS-1:0]            on_time_entry;
+  logic [ENTRY_BITS-1:0]            on_time_head;
+  logic [ON_TIME_COUNT_BITS-1:0]    on_time_count;
+  logic [1:0][ON_TIME_COUNT_BITS-1:0] on_time_count_next;
+  logic [1:0]                       on_time_read;
+  logic                             on_time_waiting;
 
   logic                             hit_land_first;
   logic                             hit_land_last;
@@ -77,6 +79,8 @@ module nhr_rsp_xbar_port_stage
   logic [ENTRY_BITS-1:0]            output_entry;
   logic [COUNT_BITS-1:0]            open_count;
   logic [COUNT_BITS-1:0]            miss_open_count;
+  logic [COUNT_BITS:0]              backlog_sum;
+  logic                             open_on_time_next;
   logic                             open_one_next;
   logic                             open_two_next;
   logic                             miss_one_next;
@@ -102,16 +106,29 @@ module nhr_rsp_xbar_port_stage
     return bits & ~above;
   endfunction
 
-  // Order this port's arrivals
+  // Take the on-time arrival apart
+  // At most one slice sends through the on-time slot, beside the two ranked slots.
+  assign on_time_arrival = arrival & send_on_time;
+  assign ranked_arrival = arrival & ~send_on_time;
+  assign on_time_land = (on_time_arrival != '0);
+
+  always_comb begin
+    on_time_entry = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (on_time_arrival[s]) begin
+        on_time_entry = on_time_entry | send_entry[s*ENTRY_BITS +: ENTRY_BITS];
+      end
+    end
+  end
+
+  // Order the ranked arrivals
   // The slice stages send no more than the two slots that were opened.
-  assign first_arrival = lowest_one(arrival);
-  assign last_arrival = highest_one(arrival);
-  assign land_first = (arrival != '0);
+  assign first_arrival = lowest_one(ranked_arrival);
+  assign last_arrival = highest_one(ranked_arrival);
+  assign land_first = (ranked_arrival != '0);
   assign land_last = (first_arrival != last_arrival);
   assign first_hit = (first_arrival & send_hit) != '0;
   assign last_hit = (last_arrival & send_hit) != '0;
-  assign first_on_time = land_first & ((first_arrival & send_on_time) != '0);
-  assign last_on_time = land_last & ((last_arrival & send_on_time) != '0);
 
   always_comb begin
     first_entry = '0;
@@ -126,34 +143,33 @@ module nhr_rsp_xbar_port_stage
     end
   end
 
-  // Let an on-time hit overtake the queue
-  // A hit that arrived on time leaves ahead of every hit that waits in the queue, since those were delayed on
-  // their way and the on-time hit would otherwise inherit their delay. The overtaking hit is kept in its own
-  // register when the output register is full, and stays there only while pipe_rsp_ready is low. Whether it
-  // overtakes depends on registers alone, not on the late pipe_rsp_ready. While that register holds a hit,
-  // new hits take the queue.
-  assign overtake = (first_on_time | last_on_time) & ~on_time_valid;
-  assign overtake_first = first_on_time;
-  assign overtake_entry = overtake_first ? first_entry : last_entry;
-
-  nhr_clock_gate u_on_time_gate (
+  // Queue on-time hits ahead of the rest
+  // A hit that arrived on time leaves ahead of every hit that waits in the hit queue, since those were delayed
+  // on their way and the on-time hit would otherwise inherit their delay. It waits in its own queue only while
+  // pipe_rsp_ready holds the output register.
+  nhr_rsp_xbar_port_queue #(
+    .DEPTH(ON_TIME_DEPTH),
+    .COUNT_BITS(ON_TIME_COUNT_BITS)
+  ) u_on_time_queue (
     .clk(clk),
-    .enable(overtake & pipe_rsp_valid),
-    .test_enable(scan_en),
-    .gated_clk(on_time_clk)
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .land_first(on_time_land),
+    .land_last(1'b0),
+    .first_entry(on_time_entry),
+    .last_entry(on_time_entry),
+    .ready(pipe_rsp_ready),
+    .read(on_time_read),
+    .count(on_time_count),
+    .count_next(on_time_count_next),
+    .head_entry(on_time_head)
   );
 
-  always_ff @(posedge on_time_clk) begin
-    on_time_entry <= overtake_entry;
-  end
-
-  // Sort the other arrivals into hits and miss responses
+  // Sort the ranked arrivals into hits and miss responses
   // With one arrival the first and the last are the same response, so only the first lands.
-  assign queue_first = land_first & first_hit & ~(overtake & overtake_first);
-  assign queue_last = land_last & last_hit & ~(overtake & ~overtake_first);
-  assign hit_land_first = queue_first | queue_last;
-  assign hit_land_last = queue_first & queue_last;
-  assign hit_first_entry = queue_first ? first_entry : last_entry;
+  assign hit_land_first = land_first & (first_hit | (land_last & last_hit));
+  assign hit_land_last = land_last & first_hit & last_hit;
+  assign hit_first_entry = first_hit ? first_entry : last_entry;
   assign miss_land_first = land_first & (~first_hit | (land_last & ~last_hit));
   assign miss_land_last = land_last & ~first_hit & ~last_hit;
   assign miss_first_entry = first_hit ? last_entry : first_entry;
@@ -199,24 +215,23 @@ module nhr_rsp_xbar_port_stage
   );
 
   // Load the output register
-  // The held on-time hit goes first, then an overtaking one, then the queue, then the miss holder.
+  // The on-time queue goes first, then the hit queue, then the miss holder.
   // A hit that lands at an empty queue goes straight to the output register, which keeps the hit path at
   // ten edges. It is still written to the queue, and the read side steps past it in the same cycle.
+  assign on_time_waiting = (on_time_count != '0) | on_time_land;
   assign hit_waiting = (hit_count != '0) | hit_land_first;
   assign miss_waiting = (miss_count != '0);
 
   for (genvar ready = 0; ready < 2; ready++) begin : g_read
     assign output_free[ready] = ~pipe_rsp_valid | (ready == 1);
-    assign on_time_sent[ready] = (on_time_valid | overtake) & output_free[ready];
-    assign on_time_valid_next[ready] = (on_time_valid | overtake) & ~output_free[ready];
-    assign hit_read[ready] = ~on_time_valid & ~overtake & hit_waiting & output_free[ready];
-    assign miss_read[ready] = ~on_time_valid & ~overtake & ~hit_waiting & miss_waiting & output_free[ready];
+    assign on_time_read[ready] = on_time_waiting & output_free[ready];
+    assign hit_read[ready] = ~on_time_waiting & hit_waiting & output_free[ready];
+    assign miss_read[ready] = ~on_time_waiting & ~hit_waiting & miss_waiting & output_free[ready];
   end
 
   assign pop = pipe_rsp_valid & pipe_rsp_ready;
-  assign output_load = (on_time_valid | overtake | hit_waiting | miss_waiting) & (~pipe_rsp_valid | pop);
-  assign output_entry = on_time_valid ? on_time_entry
-                      : overtake ? overtake_entry
+  assign output_load = (on_time_waiting | hit_waiting | miss_waiting) & (~pipe_rsp_valid | pop);
+  assign output_entry = on_time_waiting ? ((on_time_count == '0) ? on_time_entry : on_time_head)
                       : ~hit_waiting ? miss_head
                       : (hit_count == '0) ? hit_first_entry : hit_head;
   assign output_valid_next = output_load | (pipe_rsp_valid & ~pop);
@@ -236,14 +251,16 @@ module nhr_rsp_xbar_port_stage
   // Slots opened now land two edges later, behind at most the slots opened a cycle earlier.
   // The count assumes no drain in between, because pipe_rsp_ready may stay low.
   // pipe_rsp_ready comes late from the port pin, so the count is worked out for both of its values and
-  // selected by it last. Either slot may bring a hit or a miss response, so each queue counts both.
-  // A held on-time hit takes one of the queue's places, since the next hit may need the queue.
+  // selected by it last. Either ranked slot may bring a hit or a miss response, so each of their queues counts
+  // both. The output register counts in every queue's capacity, since it holds a response whenever any
+  // queue does.
   assign open_count = COUNT_BITS'(open_one) + COUNT_BITS'(open_two);
   assign miss_open_count = COUNT_BITS'(open_one & miss_one) + COUNT_BITS'(open_two & miss_two);
 
   for (genvar ready = 0; ready < 2; ready++) begin : g_ready
     logic                  valid_next;
     logic [COUNT_BITS-1:0] held;
+    logic [2:0]            on_time_space;
     logic [COUNT_BITS:0]   space;
     logic [COUNT_BITS:0]   miss_space;
     logic                  fits_one;
@@ -251,8 +268,10 @@ module nhr_rsp_xbar_port_stage
     logic                  miss_fits_one;
     logic                  miss_fits_two;
 
-    assign valid_next = on_time_sent[ready] | hit_read[ready] | miss_read[ready] | (pipe_rsp_valid & (ready == 0));
-    assign held = hit_count_next[ready] + COUNT_BITS'(valid_next) + COUNT_BITS'(on_time_valid_next[ready]);
+    assign valid_next = on_time_read[ready] | hit_read[ready] | miss_read[ready] | (pipe_rsp_valid & (ready == 0));
+    assign on_time_space = 3'(ON_TIME_CAPACITY) - 3'(on_time_count_next[ready]) - 3'(valid_next)
+                           - 3'(open_on_time);
+    assign held = hit_count_next[ready] + COUNT_BITS'(valid_next);
     assign space = (COUNT_BITS+1)'(CAPACITY) - (COUNT_BITS+1)'(held) - (COUNT_BITS+1)'(open_count);
     assign fits_one = ~space[COUNT_BITS] & (space != '0);
     assign fits_two = ~space[COUNT_BITS] & (space > (COUNT_BITS+1)'(1));
@@ -262,20 +281,22 @@ module nhr_rsp_xbar_port_stage
     assign miss_fits_two = ~miss_space[COUNT_BITS] & (miss_space > (COUNT_BITS+1)'(1));
   end
 
+  assign open_on_time_next = pipe_rsp_ready ? (g_ready[1].on_time_space != '0) : (g_ready[0].on_time_space != '0);
   assign open_one_next = pipe_rsp_ready ? g_ready[1].fits_one : g_ready[0].fits_one;
   assign open_two_next = pipe_rsp_ready ? g_ready[1].fits_two : g_ready[0].fits_two;
   assign miss_one_next = pipe_rsp_ready ? g_ready[1].miss_fits_one : g_ready[0].miss_fits_one;
   assign miss_two_next = pipe_rsp_ready ? g_ready[1].miss_fits_two : g_ready[0].miss_fits_two;
 
   // Report the cycles owed
-  // Every response that waits in either queue or the on-time register while pipe_rsp_ready is high needs a
-  // free output cycle.
-  assign backlog = 4'(hit_count) + 4'(miss_count) + 4'(on_time_valid);
+  // Every response that waits in a queue while pipe_rsp_ready is high needs a free output cycle. The count
+  // stops at 15, which is above any number of drops that the port has on its way.
+  assign backlog_sum = (COUNT_BITS+1)'(hit_count) + (COUNT_BITS+1)'(miss_count) + (COUNT_BITS+1)'(on_time_count);
+  assign backlog = backlog_sum[COUNT_BITS] ? 4'hf : backlog_sum[3:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pipe_rsp_valid <= 1'b0;
-      on_time_valid <= 1'b0;
+      open_on_time <= 1'b0;
       open_one <= 1'b0;
       open_two <= 1'b0;
       miss_one <= 1'b0;
@@ -283,7 +304,7 @@ module nhr_rsp_xbar_port_stage
       miss_returned <= 1'b0;
     end else begin
       pipe_rsp_valid <= output_valid_next;
-      on_time_valid <= pipe_rsp_ready ? on_time_valid_next[1] : on_time_valid_next[0];
+      open_on_time <= open_on_time_next;
       open_one <= open_one_next;
       open_two <= open_two_next;
       miss_one <= miss_one_next;

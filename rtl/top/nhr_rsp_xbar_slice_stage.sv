@@ -21,10 +21,13 @@ module nhr_rsp_xbar_slice_stage
   output logic                            offer_valid,
   output logic [PORT_BITS-1:0]            offer_port,
   output logic                            offer_hit,
+  output logic                            offer_on_time,
   input  logic [NUM_SLICES-1:0]           candidate_valid,
   input  logic [NUM_SLICES*PORT_BITS-1:0] candidate_port,
   input  logic [NUM_SLICES-1:0]           candidate_hit,
+  input  logic [NUM_SLICES-1:0]           candidate_on_time,
   input  logic [NUM_SLICES-1:0]           priority_mask,
+  input  logic [NUM_PORTS-1:0]            open_on_time,
   input  logic [NUM_PORTS-1:0]            open_one,
   input  logic [NUM_PORTS-1:0]            open_two,
   input  logic [NUM_PORTS-1:0]            miss_one,
@@ -37,7 +40,7 @@ module nhr_rsp_xbar_slice_stage
 );
 
   localparam int PAYLOAD_BITS = STATUS_BITS + SEQ_BITS + RESULT_BITS;
-  localparam int ENTRY_BITS = 2 + PORT_BITS + PAYLOAD_BITS;
+  localparam int ENTRY_BITS = 1 + PORT_BITS + PAYLOAD_BITS;
 
   logic                  transfer;
   logic                  incoming_hit;
@@ -47,7 +50,10 @@ module nhr_rsp_xbar_slice_stage
   logic [ENTRY_BITS-1:0] wait_head;
   logic [ENTRY_BITS-1:0] wait_second;
   logic [ENTRY_BITS-1:0] offer_entry;
-  logic                  offer_on_time;
+  logic                  head_on_time;
+  logic [NUM_SLICES-1:0] rival_on_time;
+  logic                  rival_takes_on_time;
+  logic                  on_time_wins;
   logic [NUM_SLICES-1:0] ahead_of_hit;
   logic [NUM_SLICES-1:0] ahead_of_miss;
   logic                  hit_fits_one;
@@ -89,24 +95,41 @@ module nhr_rsp_xbar_slice_stage
   // not from the slice's pins at the far end of the spine. The port stage's bypass of its empty queue
   // gives the cycle back.
   assign transfer = rsp_valid & rsp_ready;
-  assign incoming = {incoming_on_time, incoming_hit, rsp_port, rsp_status, rsp_tag, rsp_result};
+  assign incoming = {incoming_hit, rsp_port, rsp_status, rsp_tag, rsp_result};
   assign offer_entry = wait_head;
   assign offer_valid = wait_valid[0];
   assign offer_port = offer_entry[PAYLOAD_BITS +: PORT_BITS];
-  assign offer_hit = offer_entry[ENTRY_BITS-2];
-  assign offer_on_time = offer_entry[ENTRY_BITS-1];
+  assign offer_hit = offer_entry[ENTRY_BITS-1];
+  assign offer_on_time = wait_valid[0] & head_on_time;
 
   // Mark hits that arrive on time
   // A hit is on time when its port accepted it exactly as many cycles ago as a hit takes to come here without
-  // waiting anywhere. Its port's due line then ends in its tag.
+  // waiting anywhere. Its port's due line then ends in its tag. The mark lasts for the first cycle of the offer
+  // only, so a port has at most one marked offer a cycle unless its requester repeats a tag.
   assign incoming_hit = (rsp_status == STATUS_HIT);
   assign incoming_on_time = incoming_hit & due_valid[rsp_port]
                             & (due_tag[rsp_port*SEQ_BITS +: SEQ_BITS] == rsp_tag);
 
-  // Rank rival offers for the port
-  // Hits go before every other status, and the rotating mask orders each group.
-  // The on-time mark does not rank. Holding back a delayed hit instead would stall its slice, which is the busy
-  // one, and so cost throughput.
+  // Give a lone on-time hit its port's on-time slot
+  // The on-time slot is a third landing place beside the two ranked slots, so an on-time hit never waits for
+  // hits that were delayed on their way and takes no slot from them. Two marked offers for one port, from a
+  // repeated tag, both give the slot up and rank as hits.
+  always_comb begin
+    rival_on_time = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (s != SLICE) begin
+        rival_on_time[s] = candidate_valid[s] & candidate_on_time[s]
+                           & (candidate_port[s*PORT_BITS +: PORT_BITS] == offer_port);
+      end
+    end
+  end
+
+  assign on_time_wins = offer_on_time & (rival_on_time == '0) & open_on_time[offer_port];
+  assign rival_takes_on_time = ~offer_on_time & open_on_time[offer_port] & (fits(rival_on_time) == 2'b01);
+
+  // Rank rival offers for the ranked slots
+  // Hits go before every other status, and the rotating mask orders each group. A rival that takes the
+  // on-time slot is left out.
   // Every slice stage ranks the same offers, which come from registers, so a port never receives more than it opened.
   always_comb begin
     ahead_of_hit = '0;
@@ -115,7 +138,8 @@ module nhr_rsp_xbar_slice_stage
       if (s != SLICE) begin
         logic same_port;
         logic higher;
-        same_port = candidate_valid[s] & (candidate_port[s*PORT_BITS +: PORT_BITS] == offer_port);
+        same_port = candidate_valid[s] & (candidate_port[s*PORT_BITS +: PORT_BITS] == offer_port)
+                    & ~(rival_takes_on_time & rival_on_time[s]);
         if (s < SLICE) begin
           higher = priority_mask[s] | ~priority_mask[SLICE];
         end else begin
@@ -136,7 +160,7 @@ module nhr_rsp_xbar_slice_stage
   assign miss_two_here = miss_two[offer_port];
   assign hit_wins = (hit_fits_one & open_one_here) | (hit_fits_two & open_two_here);
   assign miss_wins = (miss_fits_one & open_one_here & miss_one_here) | (miss_fits_two & open_two_here & miss_two_here);
-  assign win = offer_valid & (offer_hit ? hit_wins : miss_wins);
+  assign win = offer_valid & (on_time_wins | (offer_hit ? hit_wins : miss_wins));
 
   // Hold incoming responses
   assign wait_pop = win;
@@ -162,9 +186,9 @@ module nhr_rsp_xbar_slice_stage
 
   // Load the head from the second entry whenever one is held
   // A held second entry implies a held head, so this equals the select on kept_valid[0] whenever the head
-  // loads, without waiting for the ranking. A response that waited in the second entry is no longer on time.
+  // loads, without waiting for the ranking.
   always_ff @(posedge head_clk) begin
-    wait_head <= wait_valid[1] ? {1'b0, wait_second[ENTRY_BITS-2:0]} : incoming;
+    wait_head <= wait_valid[1] ? wait_second : incoming;
   end
 
   always_ff @(posedge second_clk) begin
@@ -181,7 +205,7 @@ module nhr_rsp_xbar_slice_stage
 
   always_ff @(posedge send_clk) begin
     send_hit <= offer_hit;
-    send_on_time <= offer_on_time;
+    send_on_time <= on_time_wins;
     send_entry <= offer_entry[PAYLOAD_BITS-1:0];
   end
 
@@ -197,10 +221,12 @@ module nhr_rsp_xbar_slice_stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_valid <= 2'b00;
+      head_on_time <= 1'b0;
       rsp_ready <= 1'b0;
       send_target <= '0;
     end else begin
       wait_valid <= wait_valid_next;
+      head_on_time <= head_load & ~wait_valid[1] & incoming_on_time;
       rsp_ready <= ~wait_valid_next[1];
       send_target <= target_next;
     end

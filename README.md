@@ -41,18 +41,20 @@ took 13 and 14 cycles before and take 10 now, and the functional peak stays near
 about 18,500 cells. The power-grid stage sets the bumps on a square 50 um grid, the two rails in a
 checkerboard, so that no two stand closer than 50 um.
 
-A hit that met nothing on its way now leaves its port ahead of the hits that were delayed, so the cycles
-that a port owes delay only responses that were already late ([runs/top_bench9.rst](runs/top_bench9.rst)).
-In 33 of 41 streams of the bench in which fills delay one slice's hits, the quiet slices' hits took 13 or
-14 cycles before and take 10 now, and the peak, functional peak and hashed random figures are unchanged.
-The due lines and on-time registers add 7,044 cells after synthesis.
+A hit that met nothing on its way lands at its port through an on-time slot of its own, beside the two
+ranked slots, and leaves ahead of the hits that were delayed. The cycles that a port owes therefore delay
+only responses that were already late ([runs/top_bench9.rst](runs/top_bench9.rst),
+[runs/top_bench10.rst](runs/top_bench10.rst)). In all 363 streams of the bench in which fills delay other
+slices' hits, the quiet slices' hits take 10 cycles, where 61 of them took 13 or 14 before the on-time
+slot. With it, hashed random traffic rose from 6.54 to 6.72 G/s. The functional peak of the bench's run
+fell from 4.81 to 4.13 G/s, since that run met six slice flushes where it had met two, while its mean over
+60 seeds rose from 5.56 to 5.83 G/s. The due lines and on-time queues add 13,512 cells after synthesis.
 
-Run top_t13 lays out this design ([runs/top_t13.rst](runs/top_t13.rst)). Detailed routing ended with no marker, and the ECO's repairs
-were placed, with -170.9 ps of setup at SS and -24.4 ps of hold at FF in func mode by the flow's own
-estimate. On the ECO's database, which holds the final netlist, sign-off's lock, structure, equiv, rtl,
-crossings, placement, macros and gatesim checks pass, and size is open at 102,490 cells. The ECO's routing
-stopped once on two pins without an access point, and its second try had not ended at landing, so this run
-has no final database, GDS, extracted timing, power or IR drop figure, and no full sign-off.
+Run top_t14 lays out the present RTL from synthesis ([runs/top_t14.rst](runs/top_t14.rst)).
+
+Run top_t13 laid out the RTL of commit 03a26c4 ([runs/top_t13.rst](runs/top_t13.rst)). Its ECO's routing
+stopped on two pins without an access point, so it has no final database, and it was not carried on,
+since run top_t14 lays out the present RTL.
 
 Run top_t12 laid out the design before commit 03a26c4 through detailed routing, its timing ECO, fill, extraction and GDS
 ([runs/top_t12.rst](runs/top_t12.rst)). Detailed routing and the ECO's routing ended with no marker. The
@@ -69,7 +71,7 @@ Grid, routing, antenna, levels, goals, faults and record were not run on this da
 made, so the top has no verdict.
 
 The top's layout rows of the table below are run top_t12's, on the RTL before commit 03a26c4, where
-they do not name run top_t13.
+they do not name run top_t14.
 
 These are open beyond the table. The top's grid crosses the slices' keep-outs on M7 to M9, and its
 abstract bars them. The test modes' hold repair at the tree stage and in the ECO does not judge func mode's
@@ -81,14 +83,14 @@ run top_t12.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Peak throughput | 8 G/s (7.99 locked) | 8.00 G/s | top_bench9 |
-| Hit latency | 12 cycles at most | 10 cycles, also behind clustered miss responses and beside hits delayed at their own slice | top_bench9 |
-| Functional peak (3% misses) | 7.2 G/s (project goal) | 4.81 G/s at 4.06% misses, open | top_bench9 |
-| Hashed random traffic | 6.5 G/s (project goal) | 6.54 G/s | top_bench9 |
-| Coverage, lines and branches | 90% | top 98.1% and 97.2% (top_bench9), slice 99.7% and 99.3% (top_bench8) | top_bench9 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 20 (top_bench9), slice 28 and 19 (top_bench8) | top_bench9 |
+| Peak throughput | 8 G/s (7.99 locked) | 8.00 G/s | top_bench10 |
+| Hit latency | 12 cycles at most | 10 cycles, also behind clustered miss responses and beside hits delayed at other slices | top_bench10 |
+| Functional peak (3% misses) | 7.2 G/s (project goal) | 4.13 G/s at 5.99% misses, open | top_bench10 |
+| Hashed random traffic | 6.5 G/s (project goal) | 6.72 G/s | top_bench10 |
+| Coverage, lines and branches | 90% | top 98.1% and 97.0% (top_bench10), slice 99.7% and 99.3% (top_bench8) | top_bench10 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 20 (top_bench10), slice 28 and 19 (top_bench8) | top_bench10 |
 | Slice cells | about 24,000 | 23,058 after synthesis | r6 |
-| Top cells | about 18,000 (36,000 ceiling) | 110,360 after synthesis, open | top_t13 |
+| Top cells | about 18,000 (36,000 ceiling) | 116,828 after synthesis, open | top_t14 |
 | Slice utilization over the L | 53% | 56.4% routed, open | r6 |
 | Slice setup and hold, every mode, SS and FF, sign-off | no negative slack | +26.2 ps setup, +10.0 ps hold | r6 |
 | Slice slew, sign-off | 0.32 ns | 0.3151 ns worst | r6 |
@@ -179,10 +181,7 @@ in the term that starts an invalidation load raises it only in a state that no c
 reaches, which a bounded proof of the fill controller alone showed in a scratch run that is not kept
 (runs/top_bench8.rst). In the slice, a stuck data memory enable and two stuck terms of the fill control's
 invalidation were traced through the RTL and found equivalent by reasoning, not by proof (runs/mut1.rst). One
-of them rests on the project's memory model keeping its output while disabled. A hit that met nothing at its
-home slice leaves its port ahead of delayed hits, but it can still wait at its column for a landing slot, when
-two delayed hits for its port rank ahead of it in one cycle or while delayed hits fill the port's queue. No
-test provokes that past 12 cycles. The shift benches check every chain's pattern only where
+of them rests on the project's memory model keeping its output while disabled. The shift benches check every chain's pattern only where
 the chains are stitched, in the netlists, and the slice's shift bench holds the slice's functional inputs
 still.
 The four-state simulation can miss an unknown that reaches an output only through an `if` whose condition is
