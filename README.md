@@ -23,10 +23,11 @@ and the routed slice of run r6, as run top_t8 rebuilt it, in [doc/images/nhr_sli
 
 ## Status
 
-The slice is signed off and the top is not. The RTL was frozen at commit c8abc02 and changed twice since,
-at commits d8c0375, 6880bdb and d749038 for hits behind miss responses ([runs/freeze.rst](runs/freeze.rst)),
-and at commit 03a26c4 for hits behind hits that were delayed at their own slice
-([runs/top_bench9.rst](runs/top_bench9.rst)).
+The slice is signed off and the top is not. The RTL was frozen at commit c8abc02 and changed since at
+commits d8c0375, 6880bdb and d749038 for hits behind miss responses ([runs/freeze.rst](runs/freeze.rst)),
+at commit 03a26c4 for hits behind hits that were delayed at their own slice
+([runs/top_bench9.rst](runs/top_bench9.rst)), and at commit d081e21 for on-time hits held behind delayed
+hits at the landing slots ([runs/top_bench10.rst](runs/top_bench10.rst)).
 
 The slice of run r6 is signed off. It has been through scan, clock tree, routing, a timing ECO and GDS
 ([runs/r6.rst](runs/r6.rst)). Run top_t11 rebuilt it on a new machine to the figure, and its full sign-off
