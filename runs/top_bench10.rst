@@ -96,6 +96,23 @@ meets six such flushes where the old RTL met two, and the figure falls from 4.80
 the 60 seeds it rises in 37 and falls in 23, and its mean rises by 0.270 G/s. The bench's figure is
 therefore lower after this change, and the mean over seeds higher.
 
+A scratch copy of the bench with the workload's updates turned off, and so with no flush, separates the
+crossbar from the flushes. On both RTLs the workload run then holds its misses near 3%, and the change
+raises the functional peak in every one of 30 seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload run without updates (scratch copy)
+     - Commit 14c6a28
+     - This change
+   * - The bench's seed
+     - 6.745 G/s at 2.86% misses
+     - 6.805 G/s at 2.89% misses
+   * - Seeds 1 to 30, mean and least
+     - 6.691 G/s, 6.554 G/s
+     - 6.840 G/s, 6.756 G/s
+
 Mutants
 -------
 

@@ -49,7 +49,7 @@ only responses that were already late ([runs/top_bench9.rst](runs/top_bench9.rst
 slices' hits, the quiet slices' hits take 10 cycles, where 61 of them took 13 or 14 before the on-time
 slot. With it, hashed random traffic rose from 6.54 to 6.72 G/s. The functional peak of the bench's run
 fell from 4.81 to 4.13 G/s, since that run met six slice flushes where it had met two, while its mean over
-60 seeds rose from 5.56 to 5.83 G/s. The due lines and on-time queues add 13,512 cells after synthesis.
+60 seeds rose from 5.56 to 5.83 G/s, and with the updates left out it rose in each of 30 seeds. The due lines and on-time queues add 13,512 cells after synthesis.
 
 Run top_t14 lays out the present RTL from synthesis ([runs/top_t14.rst](runs/top_t14.rst)).
 
