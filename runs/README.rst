@@ -377,12 +377,12 @@ detailed routing. Their DRC count is the router's own markers, and their cell ar
      - not kept
      - 110,360 after synthesis
    * - top_t14
-     - the RTL with on-time slots from synthesis, placed
-     - not timed
-     - not timed
-     - not timed
-     - 796 at placement, on one net
-     - not run
+     - the RTL with on-time slots from synthesis, routed with 0 markers and finished before the ECO, with sign-off's netlist checks and LVS on that database, the ECO not ended
+     - -216.3 (final before the ECO, extracted)
+     - -79,156
+     - -41.8 (FF)
+     - 0
+     - 0 markers; LVS passes
      - not kept
      - 116,828 after synthesis
 
@@ -432,7 +432,7 @@ Records
 - top_bench9: on-time hits past the port's queue, with the bench's streams of hits delayed at their own slice and the throughput compared.
 - top_t13: the top on the on-time RTL, routed with 0 markers and through the ECO's repairs, with sign-off's netlist checks on the ECO's database.
 - top_bench10: an on-time slot at each port, with the bench's sweep of late slices and a quiet slice and the throughput compared.
-- top_t14: the top on the RTL with on-time slots.
+- top_t14: the top on the RTL with on-time slots, routed with 0 markers and finished before its ECO, with sign-off's netlist checks and LVS on it.
 
 Runs p1 to p3 used the RTL of run s1. Runs p4 to p6 each took the RTL as it stood when they started,
 which changed between them, with the flow unchanged but for labels and reports.

@@ -13,9 +13,9 @@ distributor, command bus, APB registers, clock and reset control). The specifica
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top, run top_t12](doc/images/nhr_top_route.png)
+![Routed top, run top_t14](doc/images/nhr_top_route.png)
 
-The picture shows the routed and filled top of run top_t12 after its ECO: eight slices in two rows of four, the lower
+The picture shows the routed and filled top of run top_t14 before its ECO: eight slices in two rows of four, the lower
 row mirrored so that every slice's south edge and pins face the spine, and the top's own logic in the
 spine. Its placement is in [doc/images/nhr_top_place.png](doc/images/nhr_top_place.png), the spine's
 routing use at placement in [doc/images/nhr_top_spine_congestion.png](doc/images/nhr_top_spine_congestion.png),
@@ -49,9 +49,20 @@ only responses that were already late ([runs/top_bench9.rst](runs/top_bench9.rst
 slices' hits, the quiet slices' hits take 10 cycles, where 61 of them took 13 or 14 before the on-time
 slot. With it, hashed random traffic rose from 6.54 to 6.72 G/s. The functional peak of the bench's run
 fell from 4.81 to 4.13 G/s, since that run met six slice flushes where it had met two, while its mean over
-60 seeds rose from 5.56 to 5.83 G/s, and with the updates left out it rose in each of 30 seeds. The due lines and on-time queues add 13,512 cells after synthesis.
+60 seeds rose from 5.56 to 5.83 G/s, and with the updates left out it rose in each of 30 seeds. The due
+lines and on-time queues add 13,512 cells after synthesis.
 
-Run top_t14 lays out the present RTL from synthesis ([runs/top_t14.rst](runs/top_t14.rst)).
+Run top_t14 lays out the present RTL from synthesis ([runs/top_t14.rst](runs/top_t14.rst)). Global routing
+ended with no overflow and detailed routing with no marker. The routed database was finished before the ECO,
+with fill, extraction and GDS, in a folder of its own. By the flow's own estimate it misses by -216.3 ps of
+setup (TNS -79,155.9 ps) and -70.9 ps of hold at SS and -41.8 ps of hold at FF in func mode, where run
+top_t13 read -132.9 ps of setup after routing. The on-time slot's ranking lengthens the path into each
+column's head clock gate, whose enable was the worst endpoint after the route repair. On that database
+sign-off's lock, structure, equiv, rtl, crossings, placement, macros, gatesim and lvs checks pass, and
+size is open at 107,559 cells without buffers and ties. A power and IR drop run on it was stopped to keep
+memory for LVS and the ECO. The ECO was running at landing, so this run has no ECO, views, chain map, power
+or IR drop figure, and no full sign-off. The top's grid, routing, antenna, drc, timing and record checks
+were not run on it.
 
 Run top_t13 laid out the RTL of commit 03a26c4 ([runs/top_t13.rst](runs/top_t13.rst)). Its ECO's routing
 stopped on two pins without an access point, so it has no final database, and it was not carried on,
@@ -109,9 +120,9 @@ run top_t12.
 | Top chains | 8, lengths within 2%, lockup latches at phase crossings | 8 of 7,314 or 7,315 flops, 24 latches, matched to the final database | top_t12 |
 | Top clock lines | balanced in func mode | 84.9 ps apart at SS, 47.8 ps at FF | top_t12 |
 | Top hold buffers | under 8% of cell area | 3.80% in 8,367 buffers | top_t12 |
-| Top global-route overflow | none | 0 after the tree | top_t12 |
+| Top global-route overflow | none | 0 after the tree | top_t14 |
 | Top IR drop at the workload's power, from the bumps | 1.8% a rail (locked share) | 2.63% on VDD, 2.75% on VSS at 409.2 mW with 105 bumps, open; the activity is the workload's, run at its measured rate | top_t12 |
-| Top router markers, DRC and LVS | none | 0 markers after detailed routing and after the ECO's routing, LVS passes; DRC had not ended at landing, and sign-off's routing check was not run | top_t12 |
+| Top router markers, DRC and LVS | none | 0 markers after detailed routing, LVS passes on the routed database before the ECO; DRC and sign-off's routing check were not run | top_t14 |
 | Top shift power and IR drop, random data | 1.8% a rail | 112.7 mW, 0.60% | top_t12 |
 | Top flat timing, every mode | no negative slack | func -221.6 ps setup and -29.5 ps hold at SS, -15.0 ps hold at FF, shift -4.4 ps hold, capture -29.5 ps hold, open | top_t12 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | r6, again in top_t11 |
