@@ -110,7 +110,15 @@ run on this database.
 What is open
 ------------
 
-The ECO (extraction, the functional repair at both corners and the test modes' hold repair) was running at
-landing and was stopped with it, so the run has no ECO database, ECO routing, views, chain map, test-pin
+The ECO's functional repair at both corners ended, and wrote ``5_1_func.odb``, by its own estimate on the
+routed parasitics:
+
+.. code-block:: text
+
+   eco, repaired: SS setup WNS -117.7 ps, TNS -3764.2 ps, hold WNS -25.2 ps
+   eco, repaired: FF setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -41.8 ps
+   eco: 1114 cells added, 3303 moved or resized
+
+The test modes' hold repair that follows was running at landing and was stopped with it, so the run has no ECO database, ECO routing, views, chain map, test-pin
 timing, flat timing or full sign-off. Its routed database (``5_route.odb``) is kept, and the ECO restarts
 from it.

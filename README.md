@@ -60,8 +60,9 @@ top_t13 read -132.9 ps of setup after routing. The on-time slot's ranking length
 column's head clock gate, whose enable was the worst endpoint after the route repair. On that database
 sign-off's lock, structure, equiv, rtl, crossings, placement, macros, gatesim and lvs checks pass, and
 size is open at 107,559 cells without buffers and ties. A power and IR drop run on it was stopped to keep
-memory for LVS and the ECO. The ECO was running at landing, so this run has no ECO, views, chain map, power
-or IR drop figure, and no full sign-off. The top's grid, routing, antenna, drc, timing and record checks
+memory for LVS and the ECO. The ECO's functional repair ended at -117.7 ps of setup at SS by its own
+estimate, and its test-mode hold repair was running at landing, so this run has no ECO routing, final
+database after the ECO, views, chain map, power or IR drop figure, and no full sign-off. The top's grid, routing, antenna, drc, timing and record checks
 were not run on it.
 
 Run top_t13 laid out the RTL of commit 03a26c4 ([runs/top_t13.rst](runs/top_t13.rst)). Its ECO's routing
